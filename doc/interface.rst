@@ -1,0 +1,338 @@
+AMMER-XBAR interface
+====================
+
+This document gives every port and register of ``ammer_xbar`` and the
+behaviour that you can see at them. It is written so that you can build a
+testbench or a link layer from it alone. Protocol terms follow the SAS
+architecture reference (expander model and expander interface details).
+
+Parameters
+----------
+
+============== ======= ===========================================================
+Parameter      Default Meaning
+============== ======= ===========================================================
+``ROUTE_WAYS`` 8       Ways of the route table (6 to 10), one 256x64 SRAM per way
+============== ======= ===========================================================
+
+Clock, reset and test ports
+---------------------------
+
+================ ===== ==== =================================================================
+Port             Dir   Bits Description
+================ ===== ==== =================================================================
+``fab_a``        in    1    Fabric clock for 3.0 Gbps, 142 MHz
+``fab_b``        in    1    Fabric clock for 1.5 Gbps, 71 MHz
+``link_a``       in    1    Link dword clock for 3.0 Gbps, 75 MHz
+``link_b``       in    1    Link dword clock for 1.5 Gbps, 37.5 MHz
+``pclk``         in    1    APB clock, 50 MHz
+``tck``          in    1    Scan clock, 25 MHz
+``link_clk_out`` out   1    Muxed link clock, forwarded to the link layers
+``fab_rst_n``    in    1    Fabric reset, active low, asynchronous assertion
+``link_rst_n``   in    1    Link reset, active low, asynchronous assertion
+``apb_rst_n``    in    1    APB reset, active low, asynchronous assertion
+``test_mode``    in    1    Selects ``tck`` on every register and bypasses clock gates
+``scan_en``      in    1    Scan shift enable
+``scan_in``      in    16   Scan chain inputs
+``scan_out``     out   16   Scan chain outputs (tied low in the RTL, stitched by the flow)
+================ ===== ==== =================================================================
+
+All six clocks are asynchronous to each other. Every phy port below is
+synchronous to the muxed link clock, which leaves the block on
+``link_clk_out``. You must clock the link layers from ``link_clk_out`` so
+that both sides of the link interface stop and restart together when the rate
+changes. Ports sample on the rising edge.
+
+Link ports (per phy)
+--------------------
+
+Each phy N (0 to 11) has the ports below, named ``phyN_`` followed by the
+name in the table (``phy0_rx_dword``, ``phy11_resp`` and so on).
+
+==================== ===== ==== ==========================================================
+Name                 Dir   Bits Description
+==================== ===== ==== ==========================================================
+``rx_dword``         in    33   Dword from the link layer, bit 32 is the primitive flag
+``rx_valid``         in    1    ``rx_dword`` holds a dword in this cycle
+``rx_open``          in    1    The dword is part of an OPEN address frame body
+``event``            in    3    Pathway event from the link layer, one cycle per event
+``link_ready``       in    1    The phy is up and may carry connections
+``link_rate``        in    1    Negotiated link rate, 1 for 3.0 Gbps, 0 for 1.5 Gbps
+``bcast_in_valid``   in    1    A broadcast primitive was received, one cycle
+``bcast_in_type``    in    2    Its type
+``tx_dword``         out   33   Dword to the link layer
+``tx_valid``         out   1    ``tx_dword`` holds a dword in this cycle
+``tx_open``          out   1    The dword is part of a forwarded OPEN address frame body
+``resp_valid``       out   1    ``resp`` holds a response in this cycle
+``resp``             out   4    Response code
+``bcast_out_valid``  out   1    Transmit a broadcast primitive, one cycle
+``bcast_out_type``   out   2    Its type
+==================== ===== ==== ==========================================================
+
+Outputs are registered. While ``tx_valid`` is low, ``tx_dword`` and
+``tx_open`` are 0. While ``resp_valid`` is low, ``resp`` is 0, and while
+``bcast_out_valid`` is low, ``bcast_out_type`` is 0.
+
+``link_ready`` and ``link_rate`` are static while the phy carries a request or
+a pathway. A phy whose ``link_ready`` is low is never chosen as a destination,
+its attached address never matches, and its inputs are ignored.
+
+Events (``event``)
+~~~~~~~~~~~~~~~~~~
+
+===== ========== ==================================================================
+Code  Name       Meaning
+===== ========== ==================================================================
+0     none
+1     ACCEPT     The attached device answered the forwarded OPEN with OPEN_ACCEPT
+2     REJECT     The attached device answered the forwarded OPEN with OPEN_REJECT
+3     CLOSE      CLOSE was exchanged on this phy's side of the connection
+4     BREAK      The pathway is broken on this phy (BREAK, or loss of the link)
+5-7   reserved   Ignored
+===== ========== ==================================================================
+
+A phy gives ACCEPT or REJECT only as the destination of a forwarded OPEN, and
+CLOSE or BREAK only while it is in a pathway. It gives at most one event of
+each kind for one pathway. An event is given in the same link cycle as the
+last dword that it follows (the CLOSE primitive, for example), or later. Every
+dword that was presented in or before that cycle is delivered ahead of the
+teardown that the event causes.
+
+Responses (``resp``)
+~~~~~~~~~~~~~~~~~~~~
+
+====== ======================== ===================================================================
+Code   Name                     Given to, and when
+====== ======================== ===================================================================
+1      ARB_WON                  Source. The OPEN was forwarded on a destination phy (partial pathway)
+2      ARB_LOST                 A phy that received an OPEN while a forwarded OPEN of higher priority
+                                was going out on it. Its own request is dropped
+3      REJECT_NO_DESTINATION    Source. No route, or a miss from a phy of the subtractive port
+4      REJECT_BAD_DESTINATION   Source. The route leads back to the source's own port
+5      REJECT_RATE              Source. No phy of the destination port supports the connection rate
+6      REJECT_PATHWAY_BLOCKED   Source. The OPEN was chosen to break a pathway blockage
+7      BACKOFF_RETRY            Source. An OPEN of higher priority arrived on the destination phy
+8      BACKOFF_REVERSE_PATH     Source. As 7, and that OPEN is addressed to this source
+9      OPEN_ACCEPT              Source. The destination accepted; the connection is open
+10     OPEN_REJECT              Source. The destination rejected; the pathway is closed
+11     CLOSED                   Source or destination. The pathway or connection has ended
+12     ABORTED                  Any phy with a request or pathway that a fabric reset ended
+13-15  reserved
+====== ======================== ===================================================================
+
+A request ends with exactly one terminating response to its source: a reject
+(3 to 6), ARB_LOST, a backoff (7, 8), OPEN_REJECT, CLOSED or ABORTED. The
+destination phy of a pathway receives CLOSED (or ABORTED) when that pathway
+ends, whatever the reason. After its terminating response a phy is idle, and
+its link layer may present a new OPEN in the next cycle.
+
+Connection sequence
+~~~~~~~~~~~~~~~~~~~
+
+1. The link layer of the source phy presents the seven dwords of the OPEN
+   address frame body (28 bytes, SOAF and CRC removed) with ``rx_valid`` and
+   ``rx_open`` high, in consecutive link cycles. Byte 0 of the frame is in
+   bits 31:24 of the first dword, and bit 32 is 0. The request is made when
+   the seventh dword has been taken. A phy presents a new OPEN only while it
+   has no request of its own open.
+2. The block routes the destination SAS address, arbitrates, and either
+   answers with a reject (3 to 5) or waits until a usable phy of the
+   destination port is idle.
+3. When it wins, the source receives ARB_WON and the seven dwords of the body
+   go out on the destination phy with ``tx_valid`` and ``tx_open`` high. The
+   arbitration wait time field (bytes 22 and 23) holds the current AWT. Every
+   other field is as received.
+4. From ARB_WON until the pathway ends, every dword presented on either phy
+   is forwarded to the other in order.
+5. The destination's link layer reports ACCEPT or REJECT. The source then
+   receives OPEN_ACCEPT, or OPEN_REJECT followed by nothing (the destination
+   receives CLOSED).
+6. The connection ends when both phys have reported CLOSE, or either has
+   reported BREAK. Both then receive CLOSED.
+
+OPEN address frame fields used
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======= ================ ===============================================================
+Bytes   Field            Use
+======= ================ ===============================================================
+1       connection rate  Bits 3:0. 8h is 1.5 Gbps and 9h is 3.0 Gbps. Any other value
+                         is answered with REJECT_RATE
+4-11    destination      Route lookup. Byte 4 is the most significant
+12-19   source           Arbitration, backoff and pathway recovery
+21      pathway blocked  Pathway recovery priority
+22-23   AWT              Arbitration priority, replaced by the current AWT when forwarded
+======= ================ ===============================================================
+
+Route lookup
+~~~~~~~~~~~~
+
+The destination address is compared first with the attached address of each
+phy whose ``ATTACHED_VALID`` bit and ``link_ready`` are set. A match gives
+that phy's port number. Otherwise, while ``ROUTE_CTRL.enable`` is set, the
+route table is read at set index = address bits 7:0. Each way holds a 64-bit
+entry: tag (address bits 63:8) in bits 55:0, valid in bit 56, destination
+port in bits 60:57 and zeros in bits 63:61. The lowest way whose entry is
+valid and whose tag matches gives the port. Otherwise the request goes to the
+subtractive port, if ``ROUTE_CTRL.subtractive_enable`` is set.
+
+The result is then checked in this order, and the first rule that applies
+decides:
+
+1. No port found, or a miss from a phy of the subtractive port:
+   REJECT_NO_DESTINATION.
+2. The port found is the source's own port: REJECT_BAD_DESTINATION.
+3. No phy of that port has ``link_ready`` set: REJECT_NO_DESTINATION.
+4. Connection rate not 8h or 9h, or above the link rate of every ready phy of
+   the port: REJECT_RATE.
+
+Otherwise the request waits for arbitration.
+
+Arbitration
+~~~~~~~~~~~
+
+A phy is usable for a request when it belongs to the destination port, has
+``link_ready`` set, has a link rate at least the connection rate, and is
+idle (no request of its own, no pathway). Whenever a usable phy is idle, the
+waiting requests for that port compete. The winner has the largest AWT, then
+the largest source SAS address, then the lowest source phy number. It takes
+the lowest-numbered usable idle phy. The AWT of a waiting request starts at
+the received value and counts one per microsecond of waiting, saturating at
+7FFFh.
+
+Collisions on a destination phy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If a phy that is the destination of a forwarded, not yet accepted OPEN (i)
+receives an OPEN of its own (k), the two are compared by AWT and then source
+SAS address. If k is strictly greater, pathway i ends: its source receives
+BACKOFF_REVERSE_PATH when k's destination address equals i's source address,
+else BACKOFF_RETRY, and the phy receives CLOSED. k then proceeds as a new
+request. Otherwise the phy receives ARB_LOST and k is dropped.
+
+Pathway blockage
+~~~~~~~~~~~~~~~~
+
+A waiting request is a candidate once every usable phy of its destination
+port is held by a partial pathway (forwarded, not yet accepted) and the
+request has waited the partial pathway timeout (``PPT``) since that became
+true. The wait-for matrix has a bit (i, j) for a waiting candidate i and a
+partial pathway j that holds a phy of i's destination port, and a bit (j, k)
+for a partial pathway j whose outbound phy belongs to the port that received
+the waiting candidate k. A cycle through the matrix is a blockage. The
+candidate on a cycle with the lowest pathway recovery priority (pathway
+blocked count, then source SAS address, then the higher phy number) receives
+REJECT_PATHWAY_BLOCKED.
+
+Rate matching
+~~~~~~~~~~~~~
+
+A connection at 1.5 Gbps on a phy whose link rate is 3.0 Gbps presents a tx
+dword on every other link cycle, with ``tx_valid`` low in between. The link
+layer inserts ALIGN there. The link layer presents rx dwords of such a
+connection at most every other cycle.
+
+Broadcasts
+~~~~~~~~~~
+
+A broadcast received on phy N goes out on every ready phy whose port number
+differs from phy N's. Broadcasts of one type that are waiting for one phy are
+merged, so a phy sends each type at most once for any number received while
+it waits. Broadcasts are independent of pathways and are sent during a
+connection too.
+
+APB registers
+-------------
+
+The APB slave follows AMBA APB with ``apb_ready`` and ``apb_slverr``.
+``apb_addr`` has 12 bits and data is 32 bits. Registers marked *pclk* answer
+without wait states. Registers marked *fabric* are held in the fabric domain,
+so an access waits until the fabric has performed it. An access to a fabric
+register while the fabric is in reset ends at once with ``apb_slverr``. An
+access that a fabric reset cuts off ends with ``apb_slverr``, and a write is
+answered without error only after the fabric has performed it. An unmapped
+address ends with ``apb_slverr``.
+
+====== ================= ====== ====== ======== ===================================================
+Offset Name              Domain Access Reset    Fields
+====== ================= ====== ====== ======== ===================================================
+000h   ID                pclk   RO     41580001h
+004h   RATE              pclk   RW     0        Bit 0: 1 selects 1.5 Gbps (``fab_b``, ``link_b``)
+008h   RATE_STATUS       pclk   RO     -        Bit 0 busy, bit 1 fabric on b, bit 2 link on b,
+                                                bit 3 link clock running
+010h   ROUTE_CTRL        fabric RW     0        Bit 0 enable, bit 1 subtractive_enable,
+                                                bits 7:4 subtractive port
+014h   PPT               fabric RW     7        Bits 3:0 partial pathway timeout in microseconds
+040h+  PORT_MAP[N]       fabric RW     N        Bits 3:0 port number of phy N, at 040h + 4N
+080h+  ATTACHED_LO[N]    fabric RW     0        Attached SAS address bits 31:0, at 080h + 8N
+084h+  ATTACHED_HI[N]    fabric RW     0        Attached SAS address bits 63:32, at 084h + 8N
+0E0h   ATTACHED_VALID    fabric RW     0        Bit N: attached address of phy N is valid
+100h   TABLE_DATA_LO     fabric RW     0        Route entry bits 31:0
+104h   TABLE_DATA_HI     fabric RW     0        Route entry bits 63:32
+108h   TABLE_CMD         fabric WO     -        Bits 7:0 set, bits 11:8 way. A write stores
+                                                TABLE_DATA in that entry
+====== ================= ====== ====== ======== ===================================================
+
+A write to RATE that changes the selection starts the rate change. A write
+to RATE while RATE_STATUS.busy is set is ignored and ends with
+``apb_slverr``. A TABLE_CMD write to a way at or above ``ROUTE_WAYS`` ends
+with ``apb_slverr``. The route table has no reset and comes up unknown, so
+you must write every entry before you set ROUTE_CTRL.enable. Change
+PORT_MAP, ATTACHED and ROUTE_CTRL only while the phys concerned are idle.
+
+Ordering on shared resources
+----------------------------
+
+===================================================== ==========================================
+Case                                                  Outcome
+===================================================== ==========================================
+Two OPENs for one port complete in the same cycle     Both are routed, one per fabric cycle, the
+                                                      lower phy first. Arbitration then decides
+                                                      by AWT, source address and phy number
+A table write and a lookup of the same set            They are taken in the order in which they
+                                                      reach the lookup. A lookup that enters
+                                                      after the write has completed sees the new
+                                                      entry. Within one fabric cycle the order
+                                                      is free
+Two host phys with equal AWT and source address       The lower phy number wins
+A broadcast during a connection                       The broadcast is sent on every phy of
+                                                      another port, the connection's phys too.
+                                                      Dwords of the connection are not affected
+An OPEN on a phy whose forwarded OPEN is pending      As in Collisions on a destination phy
+===================================================== ==========================================
+
+Rate change
+-----------
+
+Writing RATE starts three steps, each after the previous one has finished.
+The link switch stops its old source, so ``link_clk_out`` stops low. The
+fabric switch then changes source completely. The link switch finally starts
+its new source. No switch output pulse is shorter than half the period of
+the faster source.
+
+While all three resets are asserted both switches are off, and
+``link_clk_out`` stays low. After that reset, RATE_STATUS.busy stays set
+until the link clock runs on source a, and a write to RATE is refused until
+then. You should keep the links idle or accept that dwords are
+only delayed, never lost or repeated, while the link clock is stopped.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously in its own
+domain. A reset of one domain alone has the effects below. A port accepts no
+transfer while the logic behind it is in reset.
+
+=============== ==============================================================================
+Reset           Effect
+=============== ==============================================================================
+``fab_rst_n``   Every request and pathway ends. Each phy that had one receives ABORTED once the
+                fabric is released. Elastic buffers are flushed. Fabric registers return to
+                their reset values. The route table keeps its contents. While the fabric is in
+                reset, rx dwords, OPENs, events and broadcasts are dropped
+``link_rst_n``  Every request and pathway ends without a response. Elastic buffers and crossing
+                channels are flushed on both sides. Fabric registers keep their values
+``apb_rst_n``   The APB slave and its channel to the fabric are cleared. The rate selection and a
+                rate change in progress are kept, so a change that has started always finishes
+All three       Everything above, and the rate selection returns to 3.0 Gbps (sources a)
+=============== ==============================================================================

@@ -1,0 +1,396 @@
+AMMER-XBAR specification
+========================
+
+AMMER-XBAR is the expander function of a 12-phy SAS edge expander in IHP
+SG13G2. It contains the expander connection manager, the route lookup, the
+broadcast primitive processor and a 12x12 dword crossbar, in the sense of the
+expander model in the Serial Attached SCSI Architecture reference (expander
+model, expander interface details). Phys 0 to 7 serve the drives of an
+eight-drive shelf, and phys 8 to 11 form the four-wide host port. PHYs, link
+layers and the management processor are outside the block.
+
+The block is one flat level, ``ammer_xbar``. Its ports, registers and the
+behaviour seen at them are given in the interface document. This document
+describes how the block is built, so that you can follow the RTL, the
+constraints and the floorplan.
+
+Operation
+---------
+
+A link layer hands the block the body of each OPEN address frame that its
+attached device sends. The route lookup turns the destination SAS address
+into a destination port, the connection manager arbitrates among the
+requests for that port and picks an idle phy of it, and the OPEN is forwarded
+through the crossbar on that phy. From then on the crossbar carries the
+connection's dwords in both directions until both sides have closed.
+Broadcast primitives are copied to the phys of every other port.
+
+The fabric (route lookup, connection manager, crossbar, broadcast and the
+fabric registers) runs at 142 MHz in 3.0 Gbps mode and at 71 MHz in 1.5 Gbps
+mode. The link side of each port unit runs on the PHY dword clock, 75 MHz or
+37.5 MHz. One dword moves per port per link cycle in each direction, so the
+block carries 12 x 4 bytes x 75 MHz = 3,600 MB/s each way at 3.0 Gbps.
+
+Units
+-----
+
+=================== ======================= ======== =========================================================
+Unit                Module                  Clock    Contents
+=================== ======================= ======== =========================================================
+Port unit (12)      ``ax_port``             link,    rx register, OPEN body capture and hold, request
+                                            fabric   channel, ingress and egress elastic buffers, event,
+                                                     response and broadcast channels, tx register, pacing
+Crossbar            ``ax_crossbar``         fabric   Twelve 12:1 muxes of 34 bits, one per destination
+Route lookup        ``ax_route_lookup``     fabric   Request selection, attached compares, ``ROUTE_WAYS``
+                    ``ax_route_way``                 ways (SRAM wrapper, read register, tag compare), way
+                                                     select, verdict
+Connection manager  ``ax_conn_manager``     fabric   Per-phy state, arbitration, AWT, forwarding, events,
+                                                     collisions, wait-for matrix and cycle search, responses
+Broadcast           ``ax_broadcast``        fabric   Pending flags per phy and type, fan-out by port number
+Registers           ``ax_apb_regs``,        pclk,    APB slave, rate register, request channel, fabric
+                    ``ax_cfg_regs``         fabric   registers, table write staging, microsecond tick
+Clocking            ``ax_clock_switch``,    all      Glitch-free switches, rate sequencing, scan clock
+                    ``ax_rate_sequencer``,           muxes, channel guards and cell wrappers
+                    ``ax_test_clock_mux``,
+                    ``ax_channel_guard``,
+                    ``ax_clock_gate``,
+                    ``ax_sync``,
+                    ``ax_reset_sync``
+=================== ======================= ======== =========================================================
+
+Data path
+---------
+
+Dwords are 33 bits, with the primitive flag in bit 32. Each elastic buffer is
+an asynchronous FIFO of exactly four entries with Gray-coded pointers, each
+pointer crossing through a two-stage synchronizer.
+
+The ingress buffer takes rx dwords in the link domain and is read by the
+crossbar in the fabric domain. The egress buffer is 34 bits wide, the dword
+and the OPEN marker that becomes ``tx_open``. The crossbar mux writes the
+destination's egress entry directly, so that entry is the crossbar's
+registered output, and the source's ingress buffer is read in the same
+fabric cycle. A source is read only when its partner's egress buffer is not
+full, and the full flag is taken straight from the synchronized read pointer.
+
+This loop sets the throughput. At 75 MHz and 142 MHz a slot of the egress
+buffer returns about 51 ns after it was written: two link synchronizer flops
+and the read, two fabric synchronizer flops, and the write. Four entries
+cover 4 x 13.33 = 53.3 ns, so a stream of one dword per link cycle is
+sustained. Any further register in the loop brings it to about 60 ns and
+0.89 dwords per link cycle, and the ingress buffer, which has no
+back-pressure towards the link layer, then overflows within 25 to 40 link
+cycles. In 1.5 Gbps mode every figure doubles, and the ratio is the same.
+
+The path from a destination's full flag through the source's read and the
+crossbar mux to the egress write crosses the die and must close in one
+fabric cycle.
+
+OPEN handling
+-------------
+
+The port unit captures the seven dwords of the OPEN body in held link-domain
+registers and toggles a request to the fabric. The fabric reads the held
+body only while the request is open, so the body is a qualified crossing
+whose qualifier is the synchronized request toggle. The fabric toggles an
+acknowledgement back when the request ends, which frees the holding
+registers for the next OPEN.
+
+When the manager forwards an OPEN, the source port unit places the seven
+body dwords at the head of its ingress stream, with the OPEN marker set and
+the current AWT in bytes 22 and 23, and the crossbar moves them to the
+destination's egress buffer like any other dword.
+
+Route lookup
+------------
+
+Pending requests are taken lowest phy first, one per fabric cycle. A phy has
+at most one request open, so none waits more than eleven cycles. A route
+table write from the APB takes the same entry slot and has priority over
+lookups, so a lookup that enters after the write sees the new entry.
+
+========== ==========================================================================
+Stage      Work
+========== ==========================================================================
+E          Capture the destination address and source phy, or the table write
+A          Address register beside the SRAM block. Twelve attached-address compares,
+           registered. Per-port summaries of ready phys and link rates
+S          SRAM read, address latched at the start of S
+R          SRAM read data registered, with nothing between the macro pin and the flop
+C          Tag compare and way select, merged with the attached hit, the subtractive
+           default and the verdict checks. Result registered
+========== ==========================================================================
+
+The result is registered four cycles after E. The route result limit is five
+fabric cycles after the destination address enters the fabric domain.
+
+The table index is SAS address bits 7:0 and the tag is bits 63:8. A way's
+64-bit word holds the tag in bits 55:0, valid in bit 56 and the destination
+port in bits 60:57, with bits 63:61 written as zero. An attached-address hit
+wins over the table, the lowest way wins among table hits, and a miss goes
+to the subtractive port. The verdict order is given in the interface
+document.
+
+Stage C is fixed to one cycle. At the slow corner the macro's clock to
+``A_DOUT`` is 5.15 to 5.29 ns, and with 5% OCV up to 5.55 ns. With 0.21 ns of
+setup uncertainty and about 0.3 ns of scan-flop setup, about 1.0 ns of the
+7.04 ns period is left for the read-data wire and the skew between the macro
+clock pin and the read register. The read registers therefore sit at the
+macro pins, and the macro clock pin may arrive early but never late against
+them.
+
+Connection manager
+------------------
+
+The manager holds a state for each phy as a source (idle, in lookup,
+waiting, forwarding, partial pathway, connected, closing) and records, for
+each phy in a pathway, its partner. The partner map drives the crossbar in
+both directions.
+
+**Arbitration.** A request waits for its destination port. Among the waiting
+requests for one port the winner has the largest AWT, then the largest
+source SAS address, then the lowest source phy number. The last rule is
+needed because the phys of one wide port share a SAS address and can carry
+equal AWTs. The comparison is pipelined: a registered matrix of pairwise
+priorities is kept up to date, and the winner is the request that beats every
+other request for the same port. The winner takes the lowest-numbered idle
+phy of the port whose link rate is at least the connection rate, so a
+3.0 Gbps connection never lands on a 1.5 Gbps phy.
+
+**AWT.** The AWT of a waiting request starts at the value received in the
+OPEN and counts once per microsecond, saturating at 7FFFh. The microsecond
+tick counts 142 fabric cycles in 3.0 Gbps mode and 71 in 1.5 Gbps mode.
+
+**Collisions.** A phy that is the destination of a forwarded OPEN can
+receive an OPEN from its own device before it answers. The manager compares
+the two by AWT and source address. The new OPEN wins only if it is strictly
+greater. Its winning ends the forwarded pathway with a backoff to the
+pathway's source, a reverse-path backoff when the new OPEN is addressed to
+that source. Otherwise the new OPEN loses arbitration and is dropped.
+
+**Pathway blockage.** Partial pathways can wait on each other in a cycle
+across two expanders, for example when two drives' OPENs are forwarded out of
+host phys 8 and 11 while host phys 9 and 10 wait for those drives and the
+upstream expander waits on all four. The wait-for matrix has a row and a
+column for each phy's OPEN:
+
+* A waiting candidate i has a bit (i, j) for each partial pathway j that
+  holds a phy of i's destination port.
+* A partial pathway j whose outbound phy belongs to port X has a bit (j, k)
+  for each waiting candidate k that was received on a phy of port X, because
+  the device on port X may be waiting for j.
+
+A waiting request becomes a candidate only once every usable phy of its
+destination port is held by a partial pathway and the partial pathway
+timeout has passed since then. Without this rule, ordinary traffic between a
+wide host port and its drives forms a two-node cycle for the few
+microseconds before the host accepts, and a healthy OPEN would be rejected.
+
+The transitive closure of the 12x12 matrix is computed by repeated squaring
+in a fixed number of fabric cycles. A candidate on a cycle is blocked. The
+blocked candidate with the lowest pathway recovery priority (pathway blocked
+count, then source SAS address, then the higher phy number) is rejected with
+pathway blocked. The matrix is taken afresh before the search, and a reject
+is given only if the candidate is still waiting when the search ends.
+
+**Teardown.** A pathway ends on CLOSE from both phys, on BREAK or loss of
+the link on either phy, on a reject from the destination, or on a backoff.
+After CLOSE the manager waits until both ingress buffers are empty, so that
+every dword presented before the event reaches the partner. After BREAK or a
+reject it flushes them. Both phys are then free, and each receives its
+response as the interface document gives.
+
+**Rate matching.** The manager sets a pace flag for each phy of a
+1.5 Gbps connection whose link rate is 3.0 Gbps. The port unit's tx side
+then presents a dword on every other link cycle, and the link layer inserts
+ALIGN between them.
+
+Broadcast
+---------
+
+A broadcast received on a phy goes out on every ready phy whose port number
+differs from the source's. The statement of work says every other phy, and
+the reference's broadcast primitive processor works by expander port, so no
+copy goes back into the source's own wide port. Each phy keeps one pending
+flag per broadcast type, so broadcasts of one type that arrive while a phy
+waits are merged.
+
+Registers
+---------
+
+The APB slave runs on ``pclk``. ID, RATE and RATE_STATUS are held there.
+Every other register is in the fabric domain and is reached through a
+request channel: the held address and data cross as a qualified crossing
+behind a request toggle, and the fabric answers with an acknowledgement
+toggle and the read data. The APB slave inserts wait states until the
+acknowledgement arrives.
+
+Clocks
+------
+
+============ ========== ==================== ====================================
+Clock        Period     Modes                Reaches
+============ ========== ==================== ====================================
+``fab_a``    7.042 ns   func3g               Fabric, through the fabric switch
+``fab_b``    14.085 ns  func1g5              Fabric, through the fabric switch
+``link_a``   13.333 ns  func3g               Link side, through the link switch
+``link_b``   26.667 ns  func1g5              Link side, through the link switch
+``pclk``     20.000 ns  func3g, func1g5      APB registers and rate sequencer
+``tck``      40.000 ns  shift                Every register, through the test
+                                             clock muxes
+============ ========== ==================== ====================================
+
+All six clocks are asynchronous to each other. Each glitch-free switch lets
+one source through at a time. A source's enable is a chain of flops on that
+source's own clock, and it rises only after the other source's enable has
+fallen, so no output pulse is shorter than half the period of the faster
+source. A test clock mux after each switch, and one on ``pclk``, selects
+``tck`` when ``test_mode`` is high.
+
+The only generated clock is the forwarded ``link_clk_out``, taken from the
+root of the link tree after the test clock mux.
+
+Rate change
+~~~~~~~~~~~
+
+Firmware writes the RATE bit. The rate sequencer, in the ``pclk`` domain,
+then works in three steps, each after the switch has reported completion
+through a synchronizer:
+
+1. The link switch stops its old source, so the link side and the link
+   layers stop together.
+2. The fabric switch changes source completely.
+3. The link switch starts its new source.
+
+The fabric therefore switches while no link clock runs, and no link dword
+arrives while the fabric is stopped. Going up, the fabric would otherwise
+stop for about 63 ns while ``link_b`` writes, and up to 91.6 ns would pass
+before the first read, which overfills a four-entry buffer.
+
+Resets
+------
+
+``fab_rst_n``, ``link_rst_n`` and ``apb_rst_n`` are asserted asynchronously
+and released through a two-stage reset synchronizer in their own domain.
+What each does alone is given in the interface document. The combined reset
+is asserted only while all three are asserted. It alone clears the rate bit,
+the rate sequencer's step and synchronizers, and both switch selections, so
+a reset of one domain never moves a switch and a change that has started
+always finishes.
+
+Crossing channels
+~~~~~~~~~~~~~~~~~
+
+Every crossing channel (elastic buffers, OPEN request and acknowledgement,
+events, responses, broadcasts, the APB request channel) is cleared on both
+sides by either side's reset. A one-domain reset must not reach the running
+domain's logic asynchronously, because a register that changes inside that
+domain's setup window can be captured differently by different flops.
+Each pair of domains therefore has a channel guard:
+
+* Each side raises an alive flag after its own reset is released, but only
+  once the other side has been seen to notice it went down.
+* A side uses the channel only while it is alive and sees the other side
+  alive. Otherwise it ignores the channel and clears its own channel
+  registers on a clock edge.
+* Registers that the other domain samples (Gray pointers, toggles, held
+  data) are reset asynchronously only by the combined reset. After a
+  one-domain reset they keep their value until the other side has stopped
+  looking at them, and are then cleared on a clock edge.
+
+A receiver therefore never takes a stale toggle or pointer as new, and the
+running domain sees the other domain's reset only through synchronizers.
+
+Test
+----
+
+Full scan with ``sg13g2_sdfrbp_1`` replaces every flop. Sixteen chains of
+about equal length are stitched by placement, each within one functional
+clock domain, so no lockup latch is needed. No chain ends on the first
+stage of a synchronizer. Clock gates are ``sg13g2_slgcp_1`` behind
+``ax_clock_gate``, with the test enable on ``test_mode``. In shift mode
+``tck`` reaches every register through the three trees.
+
+Floorplan
+---------
+
+Utilization is the placed standard-cell and macro area over the core area at
+the floorplan, after scan replacement, counting every flop as
+``sg13g2_sdfrbp_1`` (68.9 um2). It starts at 47%, with an aspect ratio of
+about 1.3:1 and a 20 um margin for the ring. The floorplan script computes
+the outline from the synthesized netlist.
+
+============================== ===================================================================
+Region                         Place
+============================== ===================================================================
+SRAM block                     North-west corner, flush with the north and west core edges. Two
+                               columns of four macros with a 60 um spine between them. Rows are
+                               paired back to back (R0 over MX), so each pair faces one 100 um
+                               pin channel
+Way logic                      Read registers and tag compares in the pin channels, address and
+                               way select in the spine
+Port units 0 to 7              South band, in phy order west to east under their pins
+Port units 8 to 11             East band, south to north under their pins
+Crossbar                       One output stage at each port unit, beside its egress buffer
+Route entry, manager           Centre of the logic region, between the spine and the corner of
+                               the band
+Registers, clock switches      West, below the SRAM block, beside the APB and clock pins
+============================== ===================================================================
+
+Phys 0 to 7 have their pins on the south edge and phys 8 to 11 on the east
+edge. The SRAM block covers the upper west edge, so every west pin lies
+below it. From south to north they are the link clock pair,
+``link_clk_out`` and ``link_rst_n``, then the fabric clock pair and
+``fab_rst_n``, then ``pclk``, ``apb_rst_n``, the APB, ``tck`` and the test
+pins. Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4,
+so over them only Metal5 is free, and vertical traffic uses the spine and
+the region east of the SRAM block.
+
+Clock trees
+-----------
+
+Each switch sits beside its pin pair, so both sources share everything
+after the switch and one insertion limit serves both modes. The fabric and
+link trees run from a trunk on Metal4 and Metal5 to leaf clusters of at most
+eight sinks, the Liberty fanout limit. The insertion delay from the block's
+clock port through the switch is at most 2.7 ns and the skew at most 0.6 ns,
+in both modes. A rough budget to the farthest link sink is 0.5 ns to and
+through the switches, 0.7 ns for about 2.8 mm of trunk, 1.0 ns for four leaf
+levels and 0.2 ns for a clock gate, about 2.4 ns. Registers on port paths
+lie within 0.3 ns of their clock's mean arrival. The ``pclk`` tree is built
+to the same insertion as the fabric and link trees, so that in shift mode
+each chain end lies near ``tck``'s mean arrival.
+
+The link layers are clocked from ``link_clk_out``, which leaves the block
+earlier than the block's own link registers are clocked. The link layers'
+tree after ``link_clk_out`` must add the difference between the mean
+arrival at the block's link port registers and the arrival at
+``link_clk_out``, so that both sides of the interface are clocked at the
+same time. The integration notes give that figure for each corner once the
+tree is built.
+
+Power grid
+----------
+
+The grid has Metal1 rails, horizontal Metal5 stripes and vertical TopMetal1
+stripes, with the block's supply pins on TopMetal1. TopMetal2 belongs to
+the chip. The macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
+are crossed by Metal5 stripes of a macro grid, pitched to leave Metal5
+signal tracks over the macros. The static drop limit is 3% per rail, fed at
+the chip's TopMetal2 strap crossings that the integration notes assume.
+
+Budgets
+-------
+
+================== ============================================= ===============
+Item               Plan                                          Limit
+================== ============================================= ===============
+Instances          About 33,000                                  66,000
+Registers          About 10,000
+Cell area          About 900,000 um2 with scan flops
+Route result       4 fabric cycles after E                       5
+SRAM read path     About 1.0 ns of 7.04 ns for wire and skew
+Insertion delay    About 2.4 ns                                  2.7 ns
+Clock skew                                                       0.6 ns
+Throughput         3,600 MB/s each way at 75 MHz                 3,600 MB/s
+================== ============================================= ===============
