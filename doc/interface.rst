@@ -251,7 +251,13 @@ so an access waits until the fabric has performed it. An access to a fabric
 register while the fabric is in reset ends at once with ``apb_slverr``. An
 access that a fabric reset cuts off ends with ``apb_slverr``, and a write is
 answered without error only after the fabric has performed it. An unmapped
-address ends with ``apb_slverr``.
+address ends with ``apb_slverr`` after the round trip to the fabric.
+``apb_addr[1:0]`` is ignored. Writes to ID and RATE_STATUS are ignored
+without error, and a read of TABLE_CMD returns 0. For a few ``pclk`` cycles
+after a fabric or APB reset ends, the channel to the fabric is still closed
+and a fabric register access ends with ``apb_slverr``. An access that a
+reset cut off may still have been performed by the fabric, so firmware must
+repeat it.
 
 ====== ================= ====== ====== ======== ===================================================
 Offset Name              Domain Access Reset    Fields
