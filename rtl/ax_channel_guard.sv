@@ -20,6 +20,8 @@ module ax_channel_guard (
   logic sees_a_b;
   logic echo_a;
   logic echo_b;
+  logic seen_a_b_q;
+  logic seen_b_a_q;
 
   // Stay down after a reset until the peer has seen the drop, so a
   // short reset is never missed on the other side.
@@ -54,18 +56,37 @@ module ax_channel_guard (
     .q     (sees_a_b)
   );
 
+  // Register each side's view before echoing it back. The echo then
+  // changes on the same edge as the clear that the view causes, so a fast
+  // side can never re-enable before a slow peer has cleared its registers.
+  always_ff @(posedge clk_b or negedge all_rst_b_n) begin
+    if (!all_rst_b_n) begin
+      seen_a_b_q <= 1'b0;
+    end else begin
+      seen_a_b_q <= sees_a_b;
+    end
+  end
+
+  always_ff @(posedge clk_a or negedge all_rst_a_n) begin
+    if (!all_rst_a_n) begin
+      seen_b_a_q <= 1'b0;
+    end else begin
+      seen_b_a_q <= sees_b_a;
+    end
+  end
+
   // Return each side's view as an echo
   ax_sync u_echo_a (
     .clk   (clk_a),
     .rst_n (all_rst_a_n),
-    .d     (sees_a_b),
+    .d     (seen_a_b_q),
     .q     (echo_a)
   );
 
   ax_sync u_echo_b (
     .clk   (clk_b),
     .rst_n (all_rst_b_n),
-    .d     (sees_b_a),
+    .d     (seen_b_a_q),
     .q     (echo_b)
   );
 

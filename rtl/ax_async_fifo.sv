@@ -1,0 +1,136 @@
+// Four-entry asynchronous FIFO
+
+module ax_async_fifo #(
+  parameter int WIDTH = 33,
+  parameter bit GATED = 1'b1
+) (
+  input  logic             test_mode,
+
+  input  logic             wr_clk,
+  input  logic             wr_rst_n,
+  input  logic             wr_all_rst_n,
+  input  logic             wr_enable,
+  input  logic             wr_active,
+  input  logic             wr_clear,
+  input  logic             wr_en,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_full,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst_n,
+  input  logic             rd_all_rst_n,
+  input  logic             rd_enable,
+  input  logic             rd_active,
+  input  logic             rd_clear,
+  input  logic             rd_en,
+  output logic             rd_empty,
+  output logic [WIDTH-1:0] rd_data
+);
+
+  logic [2:0] wr_gray_q;
+  logic [2:0] rd_gray_q;
+  logic [2:0] rd_gray_seen;
+  logic [2:0] wr_gray_seen;
+  logic [2:0] wr_binary;
+  logic [2:0] rd_binary;
+  logic [2:0] wr_gray_next;
+  logic [2:0] rd_gray_next;
+  logic       write;
+  logic       read;
+  logic [3:0][WIDTH-1:0] word;
+
+  // Decode pointers
+  assign wr_binary = {wr_gray_q[2], wr_gray_q[2] ^ wr_gray_q[1], ^wr_gray_q};
+  assign rd_binary = {rd_gray_q[2], rd_gray_q[2] ^ rd_gray_q[1], ^rd_gray_q};
+  assign wr_gray_next = (wr_binary + 3'd1) ^ ((wr_binary + 3'd1) >> 1);
+  assign rd_gray_next = (rd_binary + 3'd1) ^ ((rd_binary + 3'd1) >> 1);
+
+  // Bring the read pointer to the write side
+  // The input is held low while the write side is disabled, so that no
+  // pointer from before the peer's clear is seen when the channel comes
+  // back. Opening the input can change several bits at once, so the flags
+  // wait for the active input, which follows the enable three cycles later.
+  ax_sync #(.WIDTH(3)) u_rd_gray_sync (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (rd_gray_q & {3{wr_enable}}),
+    .q     (rd_gray_seen)
+  );
+
+  // Flag full straight from the synchronizer
+  assign wr_full = ~wr_active | (wr_gray_q == {~rd_gray_seen[2:1], rd_gray_seen[0]});
+  assign write = wr_en & ~wr_full;
+
+  // Advance the write pointer
+  always_ff @(posedge wr_clk or negedge wr_all_rst_n) begin
+    if (!wr_all_rst_n) begin
+      wr_gray_q <= '0;
+    end else if (wr_clear) begin
+      wr_gray_q <= '0;
+    end else if (write) begin
+      wr_gray_q <= wr_gray_next;
+    end
+  end
+
+  // Store the words
+  for (genvar entry = 0; entry < 4; entry++) begin : g_word
+    logic             load;
+    logic [WIDTH-1:0] data_q;
+
+    assign load = write & (wr_binary[1:0] == entry);
+
+    if (GATED) begin : g_gated
+      logic word_clk;
+
+      ax_clock_gate u_gate (
+        .clk         (wr_clk),
+        .enable      (load),
+        .test_enable (test_mode),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk or negedge wr_all_rst_n) begin
+        if (!wr_all_rst_n) begin
+          data_q <= '0;
+        end else begin
+          data_q <= wr_data;
+        end
+      end
+    end else begin : g_plain
+      always_ff @(posedge wr_clk or negedge wr_all_rst_n) begin
+        if (!wr_all_rst_n) begin
+          data_q <= '0;
+        end else if (load) begin
+          data_q <= wr_data;
+        end
+      end
+    end
+
+    assign word[entry] = data_q;
+  end
+
+  // Bring the write pointer to the read side
+  ax_sync #(.WIDTH(3)) u_wr_gray_sync (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (wr_gray_q & {3{rd_enable}}),
+    .q     (wr_gray_seen)
+  );
+
+  // Flag empty from the synchronizer
+  assign rd_empty = ~rd_active | (rd_gray_q == wr_gray_seen);
+  assign read = rd_en & ~rd_empty;
+  assign rd_data = word[rd_binary[1:0]];
+
+  // Advance the read pointer
+  always_ff @(posedge rd_clk or negedge rd_all_rst_n) begin
+    if (!rd_all_rst_n) begin
+      rd_gray_q <= '0;
+    end else if (rd_clear) begin
+      rd_gray_q <= '0;
+    end else if (read) begin
+      rd_gray_q <= rd_gray_next;
+    end
+  end
+
+endmodule

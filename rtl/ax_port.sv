@@ -1,0 +1,619 @@
+// Phy port unit
+
+module ax_port
+  import ax_pkg::*;
+(
+  input  logic          test_mode,
+
+  input  logic          clk_link,
+  input  logic          link_rst_n,
+  input  logic          link_all_rst_n,
+  input  logic          link_enable,
+  input  logic          link_clear,
+
+  input  logic [32:0]   rx_dword,
+  input  logic          rx_valid,
+  input  logic          rx_open,
+  input  logic [2:0]    rx_event,
+  input  logic          link_ready,
+  input  logic          link_rate,
+  input  logic          bcast_in_valid,
+  input  logic [1:0]    bcast_in_type,
+  output logic [32:0]   tx_dword,
+  output logic          tx_valid,
+  output logic          tx_open,
+  output logic          resp_valid,
+  output logic [3:0]    resp,
+  output logic          bcast_out_valid,
+  output logic [1:0]    bcast_out_type,
+
+  input  logic          clk_fab,
+  input  logic          fab_rst_n,
+  input  logic          fab_all_rst_n,
+  input  logic          fab_enable,
+  input  logic          fab_clear,
+
+  output logic          req_pending,
+  output logic [223:0]  req_body,
+  input  logic          req_ack,
+  output logic          event_valid,
+  output logic [2:0]    event_code,
+  output logic          head_valid,
+  output logic [33:0]   head_data,
+  input  logic          head_read,
+  input  logic          forward_start,
+  input  logic [15:0]   forward_awt,
+  output logic          forward_busy,
+  input  logic          ingress_flush,
+  output logic          egress_full,
+  input  logic          egress_write,
+  input  logic [33:0]   egress_data,
+  input  logic          resp_write,
+  input  logic [3:0]    resp_code,
+  input  logic          pace,
+  output logic          link_ready_sync,
+  output logic          link_rate_sync,
+  output logic          bcast_valid,
+  output logic [1:0]    bcast_type,
+  input  logic          bcast_send,
+  input  logic [1:0]    bcast_send_type,
+  output logic          bcast_send_ready
+);
+
+  logic [32:0] rx_dword_q;
+  logic        rx_valid_q;
+  logic        rx_open_q;
+  logic [2:0]  rx_event_q;
+  logic [2:0]  event_delay_q;
+  logic        bcast_in_valid_q;
+  logic [1:0]  bcast_in_type_q;
+  logic        link_ready_q;
+  logic        link_rate_q;
+
+  // Register the link inputs
+  always_ff @(posedge clk_link or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      rx_dword_q <= '0;
+      rx_valid_q <= 1'b0;
+      rx_open_q <= 1'b0;
+      rx_event_q <= EVENT_NONE;
+      event_delay_q <= EVENT_NONE;
+      bcast_in_valid_q <= 1'b0;
+      bcast_in_type_q <= '0;
+    end else begin
+      rx_dword_q <= rx_dword;
+      rx_valid_q <= rx_valid;
+      rx_open_q <= rx_open;
+      rx_event_q <= rx_event;
+      event_delay_q <= rx_event_q;
+      bcast_in_valid_q <= bcast_in_valid;
+      bcast_in_type_q <= bcast_in_type;
+    end
+  end
+
+  // Hold the link state for the fabric
+  always_ff @(posedge clk_link or negedge link_all_rst_n) begin
+    if (!link_all_rst_n) begin
+      link_ready_q <= 1'b0;
+      link_rate_q <= 1'b0;
+    end else if (link_clear) begin
+      link_ready_q <= 1'b0;
+      link_rate_q <= 1'b0;
+    end else begin
+      link_ready_q <= link_ready;
+      link_rate_q <= link_rate;
+    end
+  end
+
+  logic [2:0] link_settle_q;
+  logic       link_active;
+  logic [2:0] fab_settle_q;
+  logic       fab_active;
+
+  // Act on the channels three cycles after they are enabled
+  // Each synchronizer input opens with the enable and may catch a
+  // multi-bit pointer step on its first edge, so its output is used only
+  // once that sample has passed both stages.
+  always_ff @(posedge clk_link or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      link_settle_q <= '0;
+    end else begin
+      link_settle_q <= {link_settle_q[1:0], 1'b1} & {3{link_enable}};
+    end
+  end
+
+  always_ff @(posedge clk_fab or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      fab_settle_q <= '0;
+    end else begin
+      fab_settle_q <= {fab_settle_q[1:0], 1'b1} & {3{fab_enable}};
+    end
+  end
+
+  assign link_active = link_enable & link_settle_q[2];
+  assign fab_active = fab_enable & fab_settle_q[2];
+
+  logic link_accept;
+  logic rx_open_dword;
+  logic rx_data_dword;
+
+  // Qualify the link inputs
+  assign link_accept = link_active & link_ready_q;
+  assign rx_open_dword = rx_valid_q & rx_open_q;
+  assign rx_data_dword = rx_valid_q & ~rx_open_q & link_accept;
+
+  logic [2:0]       open_index_q;
+  logic             frame_keep_q;
+  logic             frame_keep;
+  logic             request_toggle_q;
+  logic             ack_toggle_seen;
+  logic             ack_toggle_q;
+  logic             body_busy;
+  logic             request_made;
+  logic [6:0][31:0] body;
+
+  assign body_busy = request_toggle_q ^ ack_toggle_seen;
+
+  // Keep a frame only if it starts while the body is free
+  assign frame_keep = (open_index_q == 3'd0) ? (link_accept & ~body_busy) : (frame_keep_q & link_accept);
+  assign request_made = rx_open_dword & frame_keep & (open_index_q == 3'd6);
+
+  // Count the dwords of each frame
+  // Dropped frames are counted too, and any break in a frame restarts the
+  // count, so that a frame cut by a reset is never taken from its middle.
+  always_ff @(posedge clk_link or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      open_index_q <= '0;
+      frame_keep_q <= 1'b0;
+    end else if (rx_open_dword) begin
+      open_index_q <= (open_index_q == 3'd6) ? 3'd0 : open_index_q + 3'd1;
+      frame_keep_q <= frame_keep;
+    end else begin
+      open_index_q <= '0;
+      frame_keep_q <= 1'b0;
+    end
+  end
+
+  // Hold the body dwords
+  // Each dword has its own clock gate, because the body loads only seven
+  // times per OPEN and otherwise holds for the whole request.
+  for (genvar index = 0; index < OPEN_DWORDS; index++) begin : g_body
+    logic load;
+    logic body_clk;
+
+    assign load = rx_open_dword & frame_keep & (open_index_q == index);
+
+    ax_clock_gate u_gate (
+      .clk         (clk_link),
+      .enable      (load),
+      .test_enable (test_mode),
+      .gated_clk   (body_clk)
+    );
+
+    logic [31:0] dword_q;
+
+    always_ff @(posedge body_clk or negedge link_all_rst_n) begin
+      if (!link_all_rst_n) begin
+        dword_q <= '0;
+      end else begin
+        dword_q <= rx_dword_q[31:0];
+      end
+    end
+
+    assign body[index] = dword_q;
+    assign req_body[32*index +: 32] = dword_q;
+  end
+
+  // Toggle the request
+  always_ff @(posedge clk_link or negedge link_all_rst_n) begin
+    if (!link_all_rst_n) begin
+      request_toggle_q <= 1'b0;
+    end else if (link_clear) begin
+      request_toggle_q <= 1'b0;
+    end else if (request_made) begin
+      request_toggle_q <= ~request_toggle_q;
+    end
+  end
+
+  // Bring the toggles across
+  ax_sync u_ack_sync (
+    .clk   (clk_link),
+    .rst_n (link_rst_n),
+    .d     (ack_toggle_q & link_enable),
+    .q     (ack_toggle_seen)
+  );
+
+  logic request_toggle_seen;
+
+  ax_sync u_request_sync (
+    .clk   (clk_fab),
+    .rst_n (fab_rst_n),
+    .d     (request_toggle_q & fab_enable),
+    .q     (request_toggle_seen)
+  );
+
+  assign req_pending = fab_active & (request_toggle_seen ^ ack_toggle_q);
+
+  // Toggle the acknowledge
+  always_ff @(posedge clk_fab or negedge fab_all_rst_n) begin
+    if (!fab_all_rst_n) begin
+      ack_toggle_q <= 1'b0;
+    end else if (fab_clear) begin
+      ack_toggle_q <= 1'b0;
+    end else if (req_ack & req_pending) begin
+      ack_toggle_q <= ~ack_toggle_q;
+    end
+  end
+
+  logic        ingress_empty;
+  logic [32:0] ingress_data;
+  logic        ingress_read;
+  logic        flush_active_q;
+  logic        flushing;
+
+  // Buffer rx dwords towards the fabric
+  ax_async_fifo #(.WIDTH(33)) u_ingress (
+    .test_mode    (test_mode),
+    .wr_clk       (clk_link),
+    .wr_rst_n     (link_rst_n),
+    .wr_all_rst_n (link_all_rst_n),
+    .wr_enable    (link_enable),
+    .wr_active    (link_active),
+    .wr_clear     (link_clear),
+    .wr_en        (rx_data_dword),
+    .wr_data      (rx_dword_q),
+    .wr_full      (),
+    .rd_clk       (clk_fab),
+    .rd_rst_n     (fab_rst_n),
+    .rd_all_rst_n (fab_all_rst_n),
+    .rd_enable    (fab_enable),
+    .rd_active    (fab_active),
+    .rd_clear     (fab_clear),
+    .rd_en        (ingress_read),
+    .rd_empty     (ingress_empty),
+    .rd_data      (ingress_data)
+  );
+
+  // Drain the buffer after a flush request
+  assign flushing = ingress_flush | flush_active_q;
+
+  always_ff @(posedge clk_fab or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      flush_active_q <= 1'b0;
+    end else begin
+      flush_active_q <= flushing & ~ingress_empty & fab_active;
+    end
+  end
+
+  logic        forward_active_q;
+  logic [2:0]  forward_index_q;
+  logic [15:0] forward_awt_q;
+  logic [31:0] forward_dword;
+
+  // Step through the body while forwarding
+  always_ff @(posedge clk_fab or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      forward_active_q <= 1'b0;
+      forward_index_q <= '0;
+      forward_awt_q <= '0;
+    end else if (!fab_active) begin
+      forward_active_q <= 1'b0;
+      forward_index_q <= '0;
+    end else if (forward_start) begin
+      forward_active_q <= 1'b1;
+      forward_index_q <= '0;
+      forward_awt_q <= forward_awt;
+    end else if (forward_active_q & head_read) begin
+      forward_active_q <= (forward_index_q != 3'd6);
+      forward_index_q <= (forward_index_q == 3'd6) ? 3'd0 : forward_index_q + 3'd1;
+    end
+  end
+
+  assign forward_busy = forward_active_q;
+
+  // Patch the current AWT into dword 5
+  always_comb begin
+    forward_dword = body[forward_index_q];
+    if (forward_index_q == 3'd5) begin
+      forward_dword[15:0] = forward_awt_q;
+    end
+  end
+
+  // Select the head
+  assign head_valid = forward_active_q | (~ingress_empty & ~flushing);
+  assign head_data = forward_active_q ? {2'b10, forward_dword} : {1'b0, ingress_data};
+  assign ingress_read = (head_read & ~forward_active_q) | flushing;
+
+  logic        egress_empty;
+  logic [33:0] egress_word;
+  logic        egress_read;
+  logic        pace_q;
+  logic        pace_seen;
+  logic [32:0] tx_dword_q;
+  logic        tx_valid_q;
+  logic        tx_open_q;
+
+  // Buffer crossbar dwords towards the link
+  // The crossbar writes the entry directly and egress_full comes straight
+  // from the synchronized read pointer. A register added on either path
+  // lengthens the slot loop past four link cycles and loses throughput.
+  ax_async_fifo #(.WIDTH(34)) u_egress (
+    .test_mode    (test_mode),
+    .wr_clk       (clk_fab),
+    .wr_rst_n     (fab_rst_n),
+    .wr_all_rst_n (fab_all_rst_n),
+    .wr_enable    (fab_enable),
+    .wr_active    (fab_active),
+    .wr_clear     (fab_clear),
+    .wr_en        (egress_write),
+    .wr_data      (egress_data),
+    .wr_full      (egress_full),
+    .rd_clk       (clk_link),
+    .rd_rst_n     (link_rst_n),
+    .rd_all_rst_n (link_all_rst_n),
+    .rd_enable    (link_enable),
+    .rd_active    (link_active),
+    .rd_clear     (link_clear),
+    .rd_en        (egress_read),
+    .rd_empty     (egress_empty),
+    .rd_data      (egress_word)
+  );
+
+  // Hold the pace level for the link side
+  always_ff @(posedge clk_fab or negedge fab_all_rst_n) begin
+    if (!fab_all_rst_n) begin
+      pace_q <= 1'b0;
+    end else if (fab_clear) begin
+      pace_q <= 1'b0;
+    end else begin
+      pace_q <= pace;
+    end
+  end
+
+  ax_sync u_pace_sync (
+    .clk   (clk_link),
+    .rst_n (link_rst_n),
+    .d     (pace_q & link_enable),
+    .q     (pace_seen)
+  );
+
+  // Skip the cycle after each paced dword
+  assign egress_read = ~egress_empty & ~(pace_seen & tx_valid_q);
+
+  // Register the transmit dword
+  // The dword stays on tx_dword through the skipped cycle.
+  always_ff @(posedge clk_link or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      tx_dword_q <= '0;
+      tx_valid_q <= 1'b0;
+      tx_open_q <= 1'b0;
+    end else begin
+      tx_valid_q <= egress_read;
+      if (egress_read) begin
+        tx_dword_q <= egress_word[32:0];
+        tx_open_q <= egress_word[33];
+      end
+    end
+  end
+
+  assign tx_dword = tx_dword_q;
+  assign tx_valid = tx_valid_q;
+  assign tx_open = tx_open_q;
+
+  logic event_write;
+  logic event_empty;
+
+  // Write events one cycle after the dwords they follow, because the
+  // event and ingress pointers pass separate synchronizers and may resolve
+  // one fabric cycle apart.
+  assign event_write = link_accept & (event_delay_q != EVENT_NONE) & (event_delay_q <= EVENT_BREAK);
+
+  ax_async_fifo #(.WIDTH(3), .GATED(1'b0)) u_event (
+    .test_mode    (test_mode),
+    .wr_clk       (clk_link),
+    .wr_rst_n     (link_rst_n),
+    .wr_all_rst_n (link_all_rst_n),
+    .wr_enable    (link_enable),
+    .wr_active    (link_active),
+    .wr_clear     (link_clear),
+    .wr_en        (event_write),
+    .wr_data      (event_delay_q),
+    .wr_full      (),
+    .rd_clk       (clk_fab),
+    .rd_rst_n     (fab_rst_n),
+    .rd_all_rst_n (fab_all_rst_n),
+    .rd_enable    (fab_enable),
+    .rd_active    (fab_active),
+    .rd_clear     (fab_clear),
+    .rd_en        (1'b1),
+    .rd_empty     (event_empty),
+    .rd_data      (event_code)
+  );
+
+  assign event_valid = ~event_empty;
+
+  logic       resp_empty;
+  logic [3:0] resp_word;
+  logic       resp_read;
+  logic       abort_now;
+  logic       source_active_q;
+  logic       destination_active_q;
+  logic       abort_pending_q;
+  logic       resp_valid_q;
+  logic [3:0] resp_q;
+
+  // Pass responses to the link
+  ax_async_fifo #(.WIDTH(4), .GATED(1'b0)) u_response (
+    .test_mode    (test_mode),
+    .wr_clk       (clk_fab),
+    .wr_rst_n     (fab_rst_n),
+    .wr_all_rst_n (fab_all_rst_n),
+    .wr_enable    (fab_enable),
+    .wr_active    (fab_active),
+    .wr_clear     (fab_clear),
+    .wr_en        (resp_write),
+    .wr_data      (resp_code),
+    .wr_full      (),
+    .rd_clk       (clk_link),
+    .rd_rst_n     (link_rst_n),
+    .rd_all_rst_n (link_all_rst_n),
+    .rd_enable    (link_enable),
+    .rd_active    (link_active),
+    .rd_clear     (link_clear),
+    .rd_en        (resp_read),
+    .rd_empty     (resp_empty),
+    .rd_data      (resp_word)
+  );
+
+  assign abort_now = link_active & abort_pending_q;
+  assign resp_read = ~resp_empty & ~abort_now;
+
+  // Register the response
+  always_ff @(posedge clk_link or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      resp_valid_q <= 1'b0;
+      resp_q <= RESP_NONE;
+    end else begin
+      resp_valid_q <= abort_now | resp_read;
+      if (abort_now) begin
+        resp_q <= RESP_ABORTED;
+      end else if (resp_read) begin
+        resp_q <= resp_word;
+      end
+    end
+  end
+
+  assign resp_valid = resp_valid_q;
+  assign resp = resp_q;
+
+  // Track what the link layer has open
+  // A fabric reset loses the fabric's record, so the link side keeps its
+  // own and answers ABORTED for it once the fabric is back.
+  always_ff @(posedge clk_link or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      source_active_q <= 1'b0;
+      destination_active_q <= 1'b0;
+      abort_pending_q <= 1'b0;
+    end else if (!link_enable) begin
+      source_active_q <= 1'b0;
+      destination_active_q <= 1'b0;
+      abort_pending_q <= abort_pending_q | source_active_q | destination_active_q;
+    end else begin
+      if (abort_now) begin
+        abort_pending_q <= 1'b0;
+      end
+      if (resp_read) begin
+        case (resp_word)
+          RESP_NONE, RESP_ARB_WON, RESP_OPEN_ACCEPT: ;
+          RESP_CLOSED: begin
+            if (destination_active_q) begin
+              destination_active_q <= 1'b0;
+            end else begin
+              source_active_q <= 1'b0;
+            end
+          end
+          RESP_ABORTED: begin
+            source_active_q <= 1'b0;
+            destination_active_q <= 1'b0;
+          end
+          default: source_active_q <= 1'b0;
+        endcase
+      end
+      if (request_made) begin
+        source_active_q <= 1'b1;
+      end
+      if (egress_read & egress_word[33]) begin
+        destination_active_q <= 1'b1;
+      end
+    end
+  end
+
+  // Bring the link state across
+  logic link_ready_seen;
+  logic link_rate_seen;
+
+  ax_sync #(.WIDTH(2)) u_link_state_sync (
+    .clk   (clk_fab),
+    .rst_n (fab_rst_n),
+    .d     ({link_ready_q, link_rate_q} & {2{fab_enable}}),
+    .q     ({link_ready_seen, link_rate_seen})
+  );
+
+  assign link_ready_sync = link_ready_seen & fab_active;
+  assign link_rate_sync = link_rate_seen & fab_active;
+
+  logic bcast_in_empty;
+
+  // Pass received broadcasts to the fabric
+  ax_async_fifo #(.WIDTH(2), .GATED(1'b0)) u_bcast_in (
+    .test_mode    (test_mode),
+    .wr_clk       (clk_link),
+    .wr_rst_n     (link_rst_n),
+    .wr_all_rst_n (link_all_rst_n),
+    .wr_enable    (link_enable),
+    .wr_active    (link_active),
+    .wr_clear     (link_clear),
+    .wr_en        (bcast_in_valid_q & link_accept),
+    .wr_data      (bcast_in_type_q),
+    .wr_full      (),
+    .rd_clk       (clk_fab),
+    .rd_rst_n     (fab_rst_n),
+    .rd_all_rst_n (fab_all_rst_n),
+    .rd_enable    (fab_enable),
+    .rd_active    (fab_active),
+    .rd_clear     (fab_clear),
+    .rd_en        (1'b1),
+    .rd_empty     (bcast_in_empty),
+    .rd_data      (bcast_type)
+  );
+
+  assign bcast_valid = ~bcast_in_empty;
+
+  logic       bcast_out_full;
+  logic       bcast_out_empty;
+  logic [1:0] bcast_out_word;
+  logic       bcast_out_valid_q;
+  logic [1:0] bcast_out_type_q;
+
+  // Pass broadcasts to send to the link
+  ax_async_fifo #(.WIDTH(2), .GATED(1'b0)) u_bcast_out (
+    .test_mode    (test_mode),
+    .wr_clk       (clk_fab),
+    .wr_rst_n     (fab_rst_n),
+    .wr_all_rst_n (fab_all_rst_n),
+    .wr_enable    (fab_enable),
+    .wr_active    (fab_active),
+    .wr_clear     (fab_clear),
+    .wr_en        (bcast_send),
+    .wr_data      (bcast_send_type),
+    .wr_full      (bcast_out_full),
+    .rd_clk       (clk_link),
+    .rd_rst_n     (link_rst_n),
+    .rd_all_rst_n (link_all_rst_n),
+    .rd_enable    (link_enable),
+    .rd_active    (link_active),
+    .rd_clear     (link_clear),
+    .rd_en        (1'b1),
+    .rd_empty     (bcast_out_empty),
+    .rd_data      (bcast_out_word)
+  );
+
+  assign bcast_send_ready = ~bcast_out_full;
+
+  // Register the broadcast output
+  always_ff @(posedge clk_link or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      bcast_out_valid_q <= 1'b0;
+      bcast_out_type_q <= '0;
+    end else begin
+      bcast_out_valid_q <= ~bcast_out_empty;
+      if (!bcast_out_empty) begin
+        bcast_out_type_q <= bcast_out_word;
+      end
+    end
+  end
+
+  assign bcast_out_valid = bcast_out_valid_q;
+  assign bcast_out_type = bcast_out_type_q;
+
+endmodule
