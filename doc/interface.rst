@@ -327,7 +327,10 @@ Resets
 
 Each reset is asserted asynchronously and released synchronously in its own
 domain. A reset of one domain alone has the effects below. A port accepts no
-transfer while the logic behind it is in reset.
+transfer while the logic behind it is in reset. The link ports take
+transfers again 6 to 7 link cycles after the later of ``link_rst_n`` and
+``fab_rst_n`` is released, and an OPEN whose first dword comes earlier is
+dropped whole.
 
 =============== ==============================================================================
 Reset           Effect
