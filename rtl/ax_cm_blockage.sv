@@ -1,0 +1,225 @@
+// Pathway blockage search
+
+module ax_cm_blockage
+  import ax_pkg::*;
+(
+  input  logic clk_fab,
+  input  logic fab_rst_n_sync,
+  input  logic us_tick,
+  input  logic [3:0] ppt_us,
+  input  logic [PHYS-1:0] waiting,
+  input  logic [PHYS-1:0] partial,
+  input  logic [PHYS-1:0][PHYS-1:0] path,
+  input  logic [PHYS-1:0][PHYS-1:0] dest_mask,
+  input  logic [PHYS-1:0] rate_3g,
+  input  logic [PHYS-1:0] link_ready,
+  input  logic [PHYS-1:0] link_rate,
+  output logic search_request,
+  output logic [PHYS-1:0] on_cycle,
+  output logic search_clean,
+  input  logic recovery_start,
+  input  logic recovery_done
+);
+
+  localparam logic [2:0] SEARCH_IDLE = 3'd0;
+  localparam logic [2:0] SEARCH_BUILD = 3'd1;
+  localparam logic [2:0] SEARCH_CLOSURE = 3'd2;
+  localparam logic [2:0] SEARCH_CHECK = 3'd3;
+  localparam logic [2:0] SEARCH_REQUEST = 3'd4;
+  localparam logic [2:0] SEARCH_RECOVERY = 3'd5;
+
+  logic [3:0] check_row;
+  logic [PHYS-1:0] check_eligible;
+  logic check_all_held;
+  logic [PHYS-1:0] all_held;
+  logic [PHYS-1:0][4:0] ppt_count;
+  logic [PHYS-1:0] expired;
+  logic [PHYS-1:0] candidate;
+
+  logic [2:0] search_state;
+  logic [3:0] row;
+  logic [1:0] pass;
+  logic [PHYS-1:0][PHYS-1:0] wait_for;
+  logic [PHYS-1:0] snap_candidate;
+  logic [PHYS-1:0] snap_partial;
+  logic snap_fresh;
+  logic dirty;
+  logic changed;
+  logic [PHYS-1:0] held;
+  logic [PHYS-1:0] build_bits;
+  logic [PHYS-1:0] row_port;
+  logic [PHYS-1:0] holds_row_port;
+  logic [PHYS-1:0] row_bits;
+  logic [PHYS-1:0] closure_bits;
+  logic [PHYS-1:0] diagonal;
+
+  // Mark phys held by partial pathways, at either end
+  always_comb begin
+    held = partial;
+    for (int s = 0; s < PHYS; s++) begin
+      if (partial[s]) begin
+        held = held | path[s];
+      end
+    end
+  end
+
+  // Check one waiting request per cycle for a port held by partial pathways
+  always_comb begin
+    check_eligible = dest_mask[check_row] & link_ready & (link_rate | {PHYS{!rate_3g[check_row]}});
+    check_all_held = |check_eligible && &(~check_eligible | held);
+  end
+
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      check_row <= 4'd0;
+      all_held <= '0;
+    end else begin
+      if (check_row == 4'(PHYS - 1)) begin
+        check_row <= 4'd0;
+      end else begin
+        check_row <= check_row + 4'd1;
+      end
+      for (int p = 0; p < PHYS; p++) begin
+        if (check_row == 4'(p)) begin
+          all_held[p] <= waiting[p] && check_all_held;
+        end else begin
+          all_held[p] <= all_held[p] && waiting[p];
+        end
+      end
+    end
+  end
+
+  // Count the partial pathway timeout in microsecond ticks
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      ppt_count <= '0;
+    end else begin
+      for (int p = 0; p < PHYS; p++) begin
+        if (!(waiting[p] && all_held[p])) begin
+          ppt_count[p] <= 5'd0;
+        end else if (us_tick && ppt_count[p] != 5'd31) begin
+          ppt_count[p] <= ppt_count[p] + 5'd1;
+        end
+      end
+    end
+  end
+
+  // Wait one tick past the timeout, because the first tick can come at once
+  always_comb begin
+    for (int p = 0; p < PHYS; p++) begin
+      expired[p] = ppt_count[p] > {1'b0, ppt_us};
+    end
+  end
+
+  assign candidate = waiting & all_held & expired;
+
+  // Build one row of the wait-for matrix
+  always_comb begin
+    row_port = dest_mask[row];
+    for (int b = 0; b < PHYS; b++) begin
+      holds_row_port[b] = row_port[b] || |(path[b] & row_port);
+    end
+    build_bits = {PHYS{candidate[row]}} & partial & holds_row_port;
+    build_bits = build_bits | {PHYS{partial[row]}} & candidate & row_port;
+  end
+
+  // Extend one row by every row that it reaches
+  always_comb begin
+    row_bits = wait_for[row];
+    closure_bits = row_bits;
+    for (int b = 0; b < PHYS; b++) begin
+      if (row_bits[b]) begin
+        closure_bits = closure_bits | wait_for[b];
+      end
+    end
+  end
+
+  for (genvar a = 0; a < PHYS; a++) begin : g_diagonal
+    assign diagonal[a] = wait_for[a][a];
+  end
+
+  assign changed = candidate != snap_candidate || partial != snap_partial;
+  assign search_request = search_state == SEARCH_REQUEST && !dirty && !changed;
+  assign search_clean = !dirty && !changed;
+
+  // Run the search on a snapshot and drop it when the snapshot moves
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      search_state <= SEARCH_IDLE;
+      row <= 4'd0;
+      pass <= 2'd0;
+      wait_for <= '0;
+      snap_candidate <= '0;
+      snap_partial <= '0;
+      snap_fresh <= 1'b0;
+      dirty <= 1'b0;
+      on_cycle <= '0;
+    end else begin
+      if (changed) begin
+        dirty <= 1'b1;
+      end
+      case (search_state)
+        SEARCH_IDLE: begin
+          if (|candidate && (changed || !snap_fresh)) begin
+            search_state <= SEARCH_BUILD;
+            snap_candidate <= candidate;
+            snap_partial <= partial;
+            snap_fresh <= 1'b1;
+            dirty <= 1'b0;
+            row <= 4'd0;
+          end
+        end
+        SEARCH_BUILD: begin
+          wait_for[row] <= build_bits;
+          if (row == 4'(PHYS - 1)) begin
+            search_state <= SEARCH_CLOSURE;
+            row <= 4'd0;
+            pass <= 2'd0;
+          end else begin
+            row <= row + 4'd1;
+          end
+        end
+        SEARCH_CLOSURE: begin
+          // Four in-place passes cover every path of up to 16 steps, and a cycle has at most 12 nodes
+          wait_for[row] <= closure_bits;
+          if (row == 4'(PHYS - 1)) begin
+            row <= 4'd0;
+            pass <= pass + 2'd1;
+            if (pass == 2'd3) begin
+              search_state <= SEARCH_CHECK;
+            end
+          end else begin
+            row <= row + 4'd1;
+          end
+        end
+        SEARCH_CHECK: begin
+          on_cycle <= diagonal & snap_candidate;
+          if (|(diagonal & snap_candidate)) begin
+            search_state <= SEARCH_REQUEST;
+          end else begin
+            search_state <= SEARCH_IDLE;
+          end
+        end
+        SEARCH_REQUEST: begin
+          if (recovery_start) begin
+            search_state <= SEARCH_RECOVERY;
+          end else if (dirty || changed) begin
+            search_state <= SEARCH_IDLE;
+            snap_fresh <= 1'b0;
+          end
+        end
+        default: begin
+          if (recovery_done) begin
+            search_state <= SEARCH_IDLE;
+            snap_fresh <= 1'b0;
+          end
+        end
+      endcase
+      if ((search_state == SEARCH_BUILD || search_state == SEARCH_CLOSURE || search_state == SEARCH_CHECK) && (dirty || changed)) begin
+        search_state <= SEARCH_IDLE;
+        snap_fresh <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,632 @@
+// Connection manager
+
+module ax_conn_manager
+  import ax_pkg::*;
+(
+  input  logic clk_fab,
+  input  logic fab_rst_n_sync,
+  input  logic [PHYS-1:0] link_side_up,
+  input  logic [PHYS-1:0] req_pending,
+  input  logic [PHYS-1:0][223:0] req_body,
+  output logic [PHYS-1:0] req_ack,
+  output logic [PHYS-1:0] lookup_request,
+  input  logic [PHYS-1:0] lookup_taken,
+  input  logic result_valid,
+  input  logic [3:0] result_phy,
+  input  logic [1:0] result_verdict,
+  input  logic [3:0] result_port,
+  input  logic result_rate_3g,
+  input  logic [PHYS-1:0] event_valid,
+  input  logic [PHYS-1:0][2:0] event_code,
+  output logic [PHYS-1:0] forward_start,
+  output logic [PHYS-1:0][15:0] forward_awt,
+  input  logic [PHYS-1:0] forward_busy,
+  input  logic [PHYS-1:0] head_valid,
+  output logic [PHYS-1:0] ingress_flush,
+  output logic [PHYS-1:0] partner_valid,
+  output logic [PHYS-1:0][3:0] partner,
+  output logic [PHYS-1:0] pace,
+  output logic [PHYS-1:0] resp_write,
+  output logic [PHYS-1:0][3:0] resp_code,
+  input  logic [PHYS-1:0][3:0] port_map,
+  input  logic [PHYS-1:0] link_ready,
+  input  logic [PHYS-1:0] link_rate,
+  input  logic [3:0] ppt_us,
+  input  logic us_tick
+);
+
+  localparam logic [2:0] STATE_IDLE = 3'd0;
+  localparam logic [2:0] STATE_LOOKUP = 3'd1;
+  localparam logic [2:0] STATE_ROUTE = 3'd2;
+  localparam logic [2:0] STATE_WAIT = 3'd3;
+  localparam logic [2:0] STATE_PARTIAL = 3'd4;
+  localparam logic [2:0] STATE_CONNECTED = 3'd5;
+  localparam logic [2:0] STATE_CLOSING = 3'd6;
+
+  function automatic logic [PHYS-1:0] lowest(input logic [PHYS-1:0] vector);
+    return vector & (~vector + PHYS'(1));
+  endfunction
+
+  function automatic logic [3:0] encode(input logic [PHYS-1:0] onehot);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 0; i < PHYS; i++) begin
+      if (onehot[i]) begin
+        index = index | 4'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // Request and pathway state, indexed by the phy that received the OPEN
+  logic [PHYS-1:0][2:0] state;
+  logic [PHYS-1:0] ack_wait;
+  logic [PHYS-1:0][14:0] awt;
+  logic [PHYS-1:0][14:0] received_awt;
+  logic [PHYS-1:0][PHYS-1:0] dest_mask;
+  logic [PHYS-1:0] rate_3g;
+  logic [PHYS-1:0][PHYS-1:0] blockers;
+  logic [PHYS-1:0][PHYS-1:0] path;
+  logic [PHYS-1:0] close_source;
+  logic [PHYS-1:0] close_destination;
+  logic [PHYS-1:0] drain_seen;
+  logic [PHYS-1:0] granted;
+
+  // Arbitration inputs, one cycle old
+  logic [PHYS-1:0] idle_before;
+  logic [PHYS-1:0] unsettled_before;
+  logic [PHYS-1:0] eligible;
+  logic [3:0] rotate_start;
+
+  // Grant stage after the arbitration scan
+  logic grant_pending;
+  logic [PHYS-1:0] grant_source;
+  logic [PHYS-1:0] grant_usable;
+
+  // Collision job
+  logic [3:0] collision_source;
+  logic [3:0] collision_phy;
+
+  logic [PHYS-1:0] phy_up;
+  logic [PHYS-1:0] in_path;
+  logic [PHYS-1:0] is_partial;
+  logic [PHYS-1:0] is_waiting;
+  logic [PHYS-1:0] dest_busy;
+  logic [PHYS-1:0] dest_partial;
+  logic [PHYS-1:0][PHYS-1:0] source_of;
+  logic [PHYS-1:0] event_accept;
+  logic [PHYS-1:0] event_reject;
+  logic [PHYS-1:0] event_close;
+  logic [PHYS-1:0] event_break;
+  logic [PHYS-1:0] idle;
+  logic [PHYS-1:0] pre_arbitration;
+  logic [PHYS-1:0] settled;
+
+  logic [PHYS-1:0] path_break;
+  logic [PHYS-1:0] path_reject;
+  logic [PHYS-1:0] path_backoff;
+  logic [PHYS-1:0] path_drained;
+  logic [PHYS-1:0] path_end;
+  logic [PHYS-1:0] path_accept;
+  logic [PHYS-1:0] path_closing;
+  logic [PHYS-1:0] drained_now;
+  logic [PHYS-1:0] close_source_next;
+  logic [PHYS-1:0] close_destination_next;
+  logic [PHYS-1:0] destination_end;
+  logic [PHYS-1:0] destination_accept;
+  logic [PHYS-1:0] destination_reject;
+
+  logic [PHYS-1:0] result_here;
+  logic [PHYS-1:0] route_ok;
+  logic [PHYS-1:0] request_start;
+  logic [PHYS-1:0] awt_count;
+  logic [PHYS-1:0][2:0] state_next;
+  logic [PHYS-1:0] is_closing;
+  logic [PHYS-1:0] result_mask;
+  logic [PHYS-1:0] unsettled_phys;
+  logic [PHYS-1:0] has_idle;
+  logic [PHYS-1:0] port_unsettled;
+  logic [PHYS-1:0] grant_commit;
+  logic [PHYS-1:0] grant_phy;
+  logic [PHYS-1:0] recovery_reject;
+  logic [PHYS-1:0] collision_lost;
+  logic collision_valid;
+  logic [PHYS-1:0] collision_source_onehot;
+  logic [PHYS-1:0] collision_phy_onehot;
+
+  logic [PHYS-1:0] source_valid;
+  logic [PHYS-1:0][3:0] source_code;
+  logic [PHYS-1:0] terminate;
+
+  logic [PHYS-1:0] collision_pending;
+  logic [PHYS-1:0] rotate_mask;
+  logic [PHYS-1:0] first_eligible;
+  logic [PHYS-1:0] arbitration_target;
+  logic [PHYS-1:0] arbitration_mask;
+  logic [3:0] first_collision;
+  logic [PHYS-1:0] first_collision_onehot;
+  logic [PHYS-1:0] first_collision_sources;
+  logic [3:0] first_collision_source;
+
+  logic start_arbitration;
+  logic start_recovery;
+  logic start_collision;
+  logic [PHYS-1:0] start_mask;
+  logic scan_busy;
+  logic done_arbitration;
+  logic done_recovery;
+  logic done_collision;
+  logic [3:0] best_phy;
+  logic collision_wins;
+  logic collision_reverse;
+  logic [PHYS-1:0] best_onehot;
+  logic [PHYS-1:0] winner_usable;
+
+  logic search_request;
+  logic [PHYS-1:0] on_cycle;
+  logic search_clean;
+
+  // Decode events and phy status
+  always_comb begin
+    for (int p = 0; p < PHYS; p++) begin
+      phy_up[p] = link_side_up[p] && link_ready[p];
+      event_accept[p] = event_valid[p] && event_code[p] == EVENT_ACCEPT;
+      event_reject[p] = event_valid[p] && event_code[p] == EVENT_REJECT;
+      event_close[p] = event_valid[p] && event_code[p] == EVENT_CLOSE;
+      event_break[p] = event_valid[p] && event_code[p] == EVENT_BREAK;
+      in_path[p] = state[p] == STATE_PARTIAL || state[p] == STATE_CONNECTED || state[p] == STATE_CLOSING;
+      is_partial[p] = state[p] == STATE_PARTIAL;
+      is_waiting[p] = state[p] == STATE_WAIT;
+      is_closing[p] = state[p] == STATE_CLOSING;
+    end
+  end
+
+  // Find the source of each outbound phy
+  for (genvar d = 0; d < PHYS; d++) begin : g_source
+    for (genvar s = 0; s < PHYS; s++) begin : g_path
+      assign source_of[d][s] = in_path[s] && path[s][d];
+    end
+    assign dest_busy[d] = |source_of[d];
+    assign dest_partial[d] = |(source_of[d] & is_partial);
+    assign received_awt[d] = req_body[d][174:160] | {15{req_body[d][175]}};
+  end
+
+  // Mark idle phys and requests still ahead of arbitration
+  // Hold back the lookup of an OPEN received on the outbound phy of a pathway until the collision is settled or the pathway ends.
+  always_comb begin
+    for (int p = 0; p < PHYS; p++) begin
+      idle[p] = phy_up[p] && state[p] == STATE_IDLE && !req_pending[p] && !ack_wait[p] && !dest_busy[p];
+      lookup_request[p] = state[p] == STATE_LOOKUP && req_pending[p] && !dest_busy[p] && link_side_up[p];
+      pre_arbitration[p] = state[p] == STATE_IDLE && req_pending[p] && !ack_wait[p] && phy_up[p];
+      pre_arbitration[p] = pre_arbitration[p] || lookup_request[p] || state[p] == STATE_ROUTE;
+      settled[p] = blockers[p] == '0;
+      result_here[p] = result_valid && result_phy == 4'(p) && state[p] == STATE_ROUTE;
+      result_mask[p] = port_map[p] == result_port;
+      collision_pending[p] = state[p] == STATE_LOOKUP && req_pending[p] && dest_partial[p] && link_side_up[p];
+    end
+  end
+
+  // Follow each pathway from its source
+  always_comb begin
+    for (int s = 0; s < PHYS; s++) begin
+      destination_accept[s] = |(path[s] & event_accept);
+      destination_reject[s] = |(path[s] & event_reject);
+      close_source_next[s] = close_source[s] || event_close[s];
+      close_destination_next[s] = close_destination[s] || |(path[s] & event_close);
+      drained_now[s] = !head_valid[s] && !(|(path[s] & head_valid)) && !forward_busy[s];
+      path_break[s] = in_path[s] && (event_break[s] || |(path[s] & event_break) || !phy_up[s] || |(path[s] & ~phy_up));
+      path_reject[s] = is_partial[s] && destination_reject[s] && !path_break[s];
+      path_drained[s] = state[s] == STATE_CLOSING && drain_seen[s] && drained_now[s];
+    end
+  end
+
+  // Settle a collision on a destination phy
+  always_comb begin
+    collision_source_onehot = '0;
+    collision_phy_onehot = '0;
+    for (int p = 0; p < PHYS; p++) begin
+      collision_source_onehot[p] = collision_source == 4'(p);
+      collision_phy_onehot[p] = collision_phy == 4'(p);
+    end
+    collision_valid = done_collision && |(collision_phy_onehot & collision_pending);
+    collision_valid = collision_valid && |(collision_source_onehot & is_partial & source_of[collision_phy]);
+    collision_valid = collision_valid && !(|(collision_source_onehot & (path_break | destination_reject | destination_accept)));
+    path_backoff = collision_valid && collision_wins ? collision_source_onehot : '0;
+    collision_lost = collision_valid && !collision_wins ? collision_phy_onehot : '0;
+  end
+
+  always_comb begin
+    for (int s = 0; s < PHYS; s++) begin
+      path_end[s] = path_break[s] || path_reject[s] || path_backoff[s] || path_drained[s];
+      path_accept[s] = is_partial[s] && destination_accept[s] && !path_end[s];
+      path_closing[s] = !path_end[s] && state[s] != STATE_CLOSING && in_path[s] && close_source_next[s] && close_destination_next[s];
+    end
+    for (int d = 0; d < PHYS; d++) begin
+      destination_end[d] = |(source_of[d] & path_end);
+    end
+  end
+
+  // Grant the winner the lowest usable idle phy
+  always_comb begin
+    grant_phy = lowest(grant_usable & idle);
+    grant_commit = grant_pending && |grant_phy ? grant_source : '0;
+    for (int p = 0; p < PHYS; p++) begin
+      grant_commit[p] = grant_commit[p] && state[p] == STATE_WAIT && req_pending[p];
+    end
+    recovery_reject = '0;
+    for (int p = 0; p < PHYS; p++) begin
+      recovery_reject[p] = done_recovery && search_clean && best_phy == 4'(p) && state[p] == STATE_WAIT;
+    end
+  end
+
+  // Give at most one response per phy as source
+  always_comb begin
+    for (int p = 0; p < PHYS; p++) begin
+      source_valid[p] = 1'b0;
+      source_code[p] = RESP_NONE;
+      terminate[p] = 1'b0;
+      if (result_here[p] && result_verdict != ROUTE_OK) begin
+        source_valid[p] = 1'b1;
+        terminate[p] = 1'b1;
+        case (result_verdict)
+          ROUTE_NO_DESTINATION: source_code[p] = RESP_REJECT_NO_DESTINATION;
+          ROUTE_BAD_DESTINATION: source_code[p] = RESP_REJECT_BAD_DESTINATION;
+          default: source_code[p] = RESP_REJECT_RATE;
+        endcase
+      end
+      if (grant_commit[p]) begin
+        source_valid[p] = 1'b1;
+        source_code[p] = RESP_ARB_WON;
+      end
+      if (recovery_reject[p]) begin
+        source_valid[p] = 1'b1;
+        source_code[p] = RESP_REJECT_PATHWAY_BLOCKED;
+        terminate[p] = 1'b1;
+      end
+      if (collision_lost[p]) begin
+        source_valid[p] = 1'b1;
+        source_code[p] = RESP_ARB_LOST;
+        terminate[p] = 1'b1;
+      end
+      if (path_accept[p]) begin
+        source_valid[p] = 1'b1;
+        source_code[p] = RESP_OPEN_ACCEPT;
+      end
+      if (path_end[p]) begin
+        source_valid[p] = 1'b1;
+        terminate[p] = 1'b1;
+        if (path_break[p] || path_drained[p]) begin
+          source_code[p] = RESP_CLOSED;
+        end else if (path_reject[p]) begin
+          source_code[p] = RESP_OPEN_REJECT;
+        end else if (collision_reverse) begin
+          source_code[p] = RESP_BACKOFF_REVERSE_PATH;
+        end else begin
+          source_code[p] = RESP_BACKOFF_RETRY;
+        end
+      end
+    end
+  end
+
+  // Work out each phy's next state
+  always_comb begin
+    for (int p = 0; p < PHYS; p++) begin
+      request_start[p] = state[p] == STATE_IDLE && phy_up[p] && req_pending[p] && !ack_wait[p];
+      route_ok[p] = result_here[p] && result_verdict == ROUTE_OK;
+      awt_count[p] = us_tick && awt[p] != 15'h7fff && (state[p] == STATE_LOOKUP || state[p] == STATE_ROUTE || state[p] == STATE_WAIT);
+      state_next[p] = state[p];
+      case (state[p])
+        STATE_IDLE: begin
+          if (request_start[p]) begin
+            state_next[p] = STATE_LOOKUP;
+          end
+        end
+        STATE_LOOKUP: begin
+          if (!req_pending[p] || collision_lost[p]) begin
+            state_next[p] = STATE_IDLE;
+          end else if (lookup_taken[p]) begin
+            state_next[p] = STATE_ROUTE;
+          end
+        end
+        STATE_ROUTE: begin
+          if (!req_pending[p] || result_here[p] && !route_ok[p]) begin
+            state_next[p] = STATE_IDLE;
+          end else if (route_ok[p]) begin
+            state_next[p] = STATE_WAIT;
+          end
+        end
+        STATE_WAIT: begin
+          if (!req_pending[p] || recovery_reject[p]) begin
+            state_next[p] = STATE_IDLE;
+          end else if (grant_commit[p]) begin
+            state_next[p] = STATE_PARTIAL;
+          end
+        end
+        default: begin
+          if (path_end[p]) begin
+            state_next[p] = STATE_IDLE;
+          end else if (path_closing[p]) begin
+            state_next[p] = STATE_CLOSING;
+          end else if (path_accept[p]) begin
+            state_next[p] = STATE_CONNECTED;
+          end
+        end
+      endcase
+      if (!link_side_up[p]) begin
+        state_next[p] = STATE_IDLE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      state <= '0;
+      ack_wait <= '0;
+      granted <= '0;
+      drain_seen <= '0;
+      close_source <= '0;
+      close_destination <= '0;
+    end else begin
+      state <= state_next;
+      ack_wait <= (terminate | ack_wait & req_pending) & link_side_up;
+      granted <= grant_commit;
+      drain_seen <= is_closing & drained_now;
+      close_source <= close_source_next & ~grant_commit;
+      close_destination <= close_destination_next & ~grant_commit;
+    end
+  end
+
+  // Load the route and the outbound phy
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      dest_mask <= '0;
+      rate_3g <= '0;
+      path <= '0;
+    end else begin
+      for (int p = 0; p < PHYS; p++) begin
+        if (route_ok[p]) begin
+          dest_mask[p] <= result_mask;
+          rate_3g[p] <= result_rate_3g;
+        end
+        if (grant_commit[p]) begin
+          path[p] <= grant_phy;
+        end
+      end
+    end
+  end
+
+  // Count AWT while the request waits, saturating at 7FFFh
+  // A received AWT at or above 8000h starts the count saturated.
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      awt <= '0;
+    end else begin
+      for (int p = 0; p < PHYS; p++) begin
+        if (request_start[p]) begin
+          awt[p] <= received_awt[p];
+        end else if (awt_count[p]) begin
+          awt[p] <= awt[p] + 15'd1;
+        end
+      end
+    end
+  end
+
+  // Track requests that were ahead of each one at its lookup
+  // A request is not granted while one that was pending at its lookup is still unrouted, so that OPENs completed in the same cycle compete.
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      blockers <= '0;
+    end else begin
+      for (int p = 0; p < PHYS; p++) begin
+        if (lookup_request[p] && lookup_taken[p]) begin
+          blockers[p] <= pre_arbitration & ~(PHYS'(1) << p);
+        end else begin
+          blockers[p] <= blockers[p] & pre_arbitration;
+        end
+      end
+    end
+  end
+
+  // Gather idle phys and ports with a request still settling
+  always_comb begin
+    unsettled_phys = '0;
+    for (int w = 0; w < PHYS; w++) begin
+      if (is_waiting[w] && !settled[w]) begin
+        unsettled_phys = unsettled_phys | dest_mask[w];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      idle_before <= '0;
+      unsettled_before <= '0;
+    end else begin
+      idle_before <= idle;
+      unsettled_before <= unsettled_phys;
+    end
+  end
+
+  // Choose waiting requests that have a usable idle phy and no request still ahead
+  always_comb begin
+    for (int w = 0; w < PHYS; w++) begin
+      has_idle[w] = |(dest_mask[w] & idle_before & (link_rate | {PHYS{!rate_3g[w]}}));
+      port_unsettled[w] = |(dest_mask[w] & unsettled_before);
+    end
+  end
+
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      eligible <= '0;
+    end else begin
+      eligible <= is_waiting & settled & has_idle & ~port_unsettled;
+    end
+  end
+
+  // Pick the next job for the scan, collisions first
+  always_comb begin
+    for (int p = 0; p < PHYS; p++) begin
+      rotate_mask[p] = 4'(p) >= rotate_start;
+    end
+    if (|(eligible & rotate_mask)) begin
+      first_eligible = lowest(eligible & rotate_mask);
+    end else begin
+      first_eligible = lowest(eligible);
+    end
+    arbitration_target = '0;
+    for (int p = 0; p < PHYS; p++) begin
+      if (first_eligible[p]) begin
+        arbitration_target = arbitration_target | dest_mask[p];
+      end
+    end
+    for (int p = 0; p < PHYS; p++) begin
+      arbitration_mask[p] = eligible[p] && |(dest_mask[p] & arbitration_target);
+    end
+    first_collision_onehot = lowest(collision_pending);
+    first_collision = encode(first_collision_onehot);
+    first_collision_sources = '0;
+    for (int d = 0; d < PHYS; d++) begin
+      if (first_collision_onehot[d]) begin
+        first_collision_sources = first_collision_sources | source_of[d];
+      end
+    end
+    first_collision_source = encode(first_collision_sources);
+    start_collision = 1'b0;
+    start_arbitration = 1'b0;
+    start_recovery = 1'b0;
+    start_mask = '0;
+    if (!scan_busy && !grant_pending) begin
+      if (|collision_pending) begin
+        start_collision = 1'b1;
+      end else if (|eligible) begin
+        start_arbitration = 1'b1;
+        start_mask = arbitration_mask;
+      end else if (search_request) begin
+        start_recovery = 1'b1;
+        start_mask = on_cycle;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      rotate_start <= 4'd0;
+      collision_source <= 4'd0;
+      collision_phy <= 4'd0;
+    end else begin
+      if (start_arbitration) begin
+        for (int p = 0; p < PHYS; p++) begin
+          if (first_eligible[p]) begin
+            rotate_start <= p == PHYS - 1 ? 4'd0 : 4'(p + 1);
+          end
+        end
+      end
+      if (start_collision) begin
+        collision_source <= first_collision_source;
+        collision_phy <= first_collision;
+      end
+    end
+  end
+
+  ax_cm_priority_scan u_scan (
+    .clk_fab(clk_fab),
+    .fab_rst_n_sync(fab_rst_n_sync),
+    .us_tick(us_tick),
+    .start_arbitration(start_arbitration),
+    .start_recovery(start_recovery),
+    .start_collision(start_collision),
+    .start_mask(start_mask),
+    .collision_source(first_collision_source),
+    .collision_phy(first_collision),
+    .awt(awt),
+    .req_body(req_body),
+    .busy(scan_busy),
+    .done_arbitration(done_arbitration),
+    .done_recovery(done_recovery),
+    .done_collision(done_collision),
+    .best_phy(best_phy),
+    .collision_wins(collision_wins),
+    .collision_reverse(collision_reverse)
+  );
+
+  // Hold the winner and the phys it could use
+  always_comb begin
+    for (int p = 0; p < PHYS; p++) begin
+      best_onehot[p] = best_phy == 4'(p);
+    end
+    winner_usable = dest_mask[best_phy] & link_ready & (link_rate | {PHYS{!rate_3g[best_phy]}});
+  end
+
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      grant_pending <= 1'b0;
+      grant_source <= '0;
+      grant_usable <= '0;
+    end else begin
+      grant_pending <= done_arbitration;
+      grant_source <= best_onehot;
+      grant_usable <= winner_usable;
+    end
+  end
+
+  ax_cm_blockage u_blockage (
+    .clk_fab(clk_fab),
+    .fab_rst_n_sync(fab_rst_n_sync),
+    .us_tick(us_tick),
+    .ppt_us(ppt_us),
+    .waiting(is_waiting),
+    .partial(is_partial),
+    .path(path),
+    .dest_mask(dest_mask),
+    .rate_3g(rate_3g),
+    .link_ready(link_ready),
+    .link_rate(link_rate),
+    .search_request(search_request),
+    .on_cycle(on_cycle),
+    .search_clean(search_clean),
+    .recovery_start(start_recovery),
+    .recovery_done(done_recovery)
+  );
+
+  // Drive the crossbar map, pacing and port strobes
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      partner_valid <= '0;
+      partner <= '0;
+      pace <= '0;
+      forward_start <= '0;
+      ingress_flush <= '0;
+      req_ack <= '0;
+    end else begin
+      for (int p = 0; p < PHYS; p++) begin
+        partner_valid[p] <= in_path[p] || dest_busy[p];
+        partner[p] <= encode(in_path[p] ? path[p] : source_of[p]);
+        pace[p] <= link_rate[p] && (in_path[p] && !rate_3g[p] || |(source_of[p] & ~rate_3g));
+        forward_start[p] <= granted[p] && in_path[p] && !path_end[p];
+        ingress_flush[p] <= path_end[p] || destination_end[p];
+        req_ack[p] <= terminate[p];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PHYS; p++) begin
+      forward_awt[p] = {1'b0, awt[p]};
+    end
+  end
+
+  // Send responses, dropped while the link side is in reset
+  // One register per phy is enough. The outbound phy of a pathway holds no request past lookup, and its ARB_LOST never falls in the cycle in which that pathway ends.
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      resp_write <= '0;
+      resp_code <= '0;
+    end else begin
+      for (int p = 0; p < PHYS; p++) begin
+        resp_write[p] <= link_side_up[p] && (destination_end[p] || source_valid[p]);
+        resp_code[p] <= destination_end[p] ? RESP_CLOSED : source_code[p];
+      end
+    end
+  end
+
+endmodule
