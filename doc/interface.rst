@@ -12,7 +12,7 @@ Parameters
 ============== ======= ===========================================================
 Parameter      Default Meaning
 ============== ======= ===========================================================
-``ROUTE_WAYS`` 8       Ways of the route table (6 to 10), one 256x64 SRAM per way
+``ROUTE_WAYS`` 6       Ways of the route table (6 to 10), one 256x64 SRAM per way
 ============== ======= ===========================================================
 
 Clock, reset and test ports

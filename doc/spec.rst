@@ -104,6 +104,12 @@ destination's egress buffer like any other dword.
 Route lookup
 ------------
 
+The route table has ``ROUTE_WAYS`` ways of 256 sets. The plan allowed 6 to
+10 ways, to be fixed at the first synthesis so that the instance count comes
+nearest the planned 33,000. That synthesis gave about 60,000 cells without
+buffers at 8 ways, mostly in the port units' registers, so the table has 6
+ways (1,536 routed addresses), the lowest count allowed.
+
 Pending requests are taken lowest phy first, one per fabric cycle. A phy has
 at most one request open, so none waits more than eleven cycles. A route
 table write from the APB takes the same entry slot and has priority over
@@ -324,9 +330,9 @@ the outline from the synthesized netlist.
 Region                         Place
 ============================== ===================================================================
 SRAM block                     North-west corner, flush with the north and west core edges. Two
-                               columns of four macros with a 60 um spine between them. Rows are
-                               paired back to back (R0 over MX), so each pair faces one 100 um
-                               pin channel
+                               columns of three macros (``ROUTE_WAYS`` = 6) with a 60 um spine
+                               between them. Rows are paired back to back (R0 over MX), so each
+                               pair faces one 100 um pin channel, and the third row faces its own
 Way logic                      Read registers and tag compares in the pin channels, address and
                                way select in the spine
 Port units 0 to 7              South band, in phy order west to east under their pins

@@ -3,7 +3,7 @@
 module ammer_xbar
   import ax_pkg::*;
 #(
-  parameter int ROUTE_WAYS = 8
+  parameter int ROUTE_WAYS = 6
 ) (
   input  logic        fab_a,
   input  logic        fab_b,
@@ -588,6 +588,7 @@ module ammer_xbar
   logic [PHYS-1:0]         forward_busy;
   logic [PHYS-1:0]         ingress_flush;
   logic [PHYS-1:0]         egress_full;
+  logic [PHYS-1:0]         egress_empty;
   logic [PHYS-1:0]         egress_write;
   logic [PHYS-1:0][33:0]   egress_data;
   logic [PHYS-1:0]         resp_write;
@@ -643,6 +644,7 @@ module ammer_xbar
       .forward_busy     (forward_busy[phy]),
       .ingress_flush    (ingress_flush[phy]),
       .egress_full      (egress_full[phy]),
+      .egress_empty     (egress_empty[phy]),
       .egress_write     (egress_write[phy]),
       .egress_data      (egress_data[phy]),
       .resp_write       (resp_write[phy]),
@@ -760,6 +762,7 @@ module ammer_xbar
     .forward_awt    (forward_awt),
     .forward_busy   (forward_busy),
     .head_valid     (head_valid),
+    .egress_empty   (egress_empty),
     .ingress_flush  (ingress_flush),
     .partner_valid  (partner_valid),
     .partner        (partner),

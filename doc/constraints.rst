@@ -1,0 +1,307 @@
+Timing constraints
+==================
+
+The block is timed from two SDC files. ``constraints/ammer_xbar.sdc`` holds
+the clocks, the case analysis of each mode, the port budgets, the derates and
+every exception. ``constraints/scan.sdc`` holds the scan ports, which the flow
+connects only after global placement. You always read the two files in that
+order, in one session. The environment variable ``SIGNOFF_MODE`` selects the
+mode (``func3g``, ``func1g5`` or ``shift``). Sign-off sets it for each
+``[[mode]]`` of ``signoff/ammer_xbar.toml``. The flow sets none and gets a
+mode of its own, described under `Constraints in the flow`_.
+
+``ammer_xbar.sdc`` sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
+which both files use, so port delays count from the mean arrival of their
+clock at the registers once the tree is built, and from the clock port before
+that.
+
+Modes
+-----
+
+All six clocks enter on their own ports and are asynchronous to each other.
+In each mode only the clocks that the mode selects are created. Every other
+clock port is held at 0 by case analysis, so that the registers that only it
+reaches show as stopped rather than unclocked.
+
+========== ======================== ========================== ============================
+Mode       Clocks created           Held at 0                  Test pins
+========== ======================== ========================== ============================
+func3g     fab_a, link_a, pclk      fab_b, link_b, tck         test_mode 0, scan_en 0
+func1g5    fab_b, link_b, pclk      fab_a, link_a, tck         test_mode 0, scan_en 0
+shift      tck                      fab_a, fab_b, link_a,      test_mode 1, scan_en free
+                                    link_b, pclk
+========== ======================== ========================== ============================
+
+``func3g`` is the main mode. In ``shift`` the three test clock muxes
+(``u_fab_test_mux``, ``u_link_test_mux``, ``u_apb_test_mux``) hand every tree
+to ``tck``, and ``test_mode`` opens every clock gate through its test enable.
+
+The forwarded clock ``link_clk_out`` is the root of the link tree, taken
+after ``u_link_test_mux``. It is a generated clock (divide by 1) on the
+output port in every mode, with the selected link clock as its master, and
+``tck`` in shift.
+
+Clocks
+------
+
+Setup uncertainty is 3% of the period, rounded up to the picosecond, and hold
+uncertainty is 50 ps on every clock.
+
+======= =========== ====================== ======================
+Clock   Period (ns) Setup uncertainty (ns) Hold uncertainty (ns)
+======= =========== ====================== ======================
+fab_a   7.042       0.212                  0.050
+fab_b   14.085      0.423                  0.050
+link_a  13.333      0.400                  0.050
+link_b  26.667      0.801                  0.050
+pclk    20.000      0.600                  0.050
+tck     40.000      1.200                  0.050
+======= =========== ====================== ======================
+
+On-chip variation is covered by a derate of 5% early (0.95) and late (1.05)
+on every cell and net, clock and data paths alike. The route-table SRAM has
+slow, typical and fast views, so the same 5% applies to it and no instance
+needs the 10% that a typical-only view would.
+
+Port budgets
+------------
+
+Clock ports are driven by ``sg13g2_buf_8``, every other input by
+``sg13g2_buf_4``, and every output carries 15 fF. Every minimum delay is 0.
+The link interface takes 40% of the selected link period for its inputs and
+45% for its outputs. A scan port in a functional mode takes the same shares
+of the period of the clock that reaches the register at its end of the
+chain, because the scan input of a scan flop is timed whatever ``scan_en``
+holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 20 20
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input max (ns)
+     - Output max (ns)
+   * - ``phy*``
+     - func3g
+     - link_a
+     - 5.333
+     - 6.000
+   * - ``phy*``
+     - func1g5
+     - link_b
+     - 10.667
+     - 12.000
+   * - ``apb_*``
+     - func3g, func1g5
+     - pclk
+     - 9.0
+     - 10.0
+   * - ``scan_in``, ``scan_out``, by chain
+     - func3g
+     - fab_a, link_a, pclk
+     - 2.817, 5.333, 8.000
+     - 3.169, 6.000, 9.000
+   * - ``scan_in``, ``scan_out``, by chain
+     - func1g5
+     - fab_b, link_b, pclk
+     - 5.634, 10.667, 8.000
+     - 6.338, 12.000, 9.000
+   * - every port but ``test_mode`` and the clocks
+     - shift
+     - tck
+     - 10.0
+     - 10.0
+
+``scan.sdc`` finds the clock of each scan port by tracing from the port to
+the register that it meets. A port that meets no register is taken as not
+stitched and gets no functional delay, which only an early run on an
+unstitched netlist allows. A port that meets registers of two functional
+clocks stops the file with an error, since every chain must stay inside one
+domain.
+
+The resets ``fab_rst_n``, ``link_rst_n`` and ``apb_rst_n`` have no input delay
+in the functional modes, where they are asynchronous inputs (see below). In
+shift they are timed on ``tck`` like any other input, because the reset
+synchronizers pass them straight through while ``test_mode`` is high.
+
+Crossings and asynchronous inputs
+---------------------------------
+
+Every path between two clocks of a functional mode is bounded by
+``set_max_delay -ignore_clock_latency`` to the shorter of the two periods, and
+its hold check is removed with ``set_false_path -hold``. There is no clock
+group and no false path on a setup check.
+
+============================ ============ ============ ================
+Pair                         func3g (ns)  func1g5 (ns) Crossings
+============================ ============ ============ ================
+fabric and link              7.042        14.085       elastic buffers, event, response and broadcast channels,
+                                                       OPEN request and acknowledge, link state, pace, channel guard
+fabric and pclk              7.042        14.085       APB channel, channel guard, fabric switch handshake
+link and pclk                13.333       20.000       link switch handshake
+raw resets, from the port    7.042        14.085       reset synchronizers of every domain and of both switches
+============================ ============ ============ ================
+
+The bound is derived from what each crossing needs.
+
+- A Gray pointer changes at most one bit per source cycle. If every bit
+  reaches its synchronizer within one period of the faster clock, the bits in
+  flight at any receiving edge belong to at most one change, so the receiver
+  sees the old or the new pointer.
+- Held data (buffer entries, the OPEN body, the APB channel words) is stable
+  from before its toggle or pointer is launched until the other side has
+  answered. The receiver captures it no earlier than two of its own edges
+  after that launch, so a path of at most one receiving period arrives with
+  at least one receiving period to spare.
+- A single synchronized flag (toggles, guard flags, link state, switch
+  enables) needs the bound only to keep its latency predictable.
+- The raw resets reach only reset synchronizers in the functional modes, the
+  combined reset too. The bound of one fabric period keeps the release within
+  one fabric cycle at every synchronizer of the mode.
+
+Hold is not checked on these paths because the two clocks keep no fixed
+phase, so no edge pair can be chosen for it.
+
+Case analysis
+-------------
+
+Every case analysis below has its reason beside it in the SDC. No multicycle
+path, no false path inside one clock and no disabled arc is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Held
+     - Modes
+     - Reason
+   * - Unselected clock ports at 0
+     - all
+     - The mode does not run them. Their registers (the idle side of each
+       switch) keep one state, and are timed in the mode that selects that
+       source.
+   * - Input of ``u_fab_switch.u_merge`` and ``u_link_switch.u_merge`` from
+       the unselected source at 0, both inputs in shift
+     - all
+     - Timing can't carry a stopped clock's constant through the clock gate's
+       latch, and would infer a clock gating check on that input with nothing
+       launching it.
+   * - Enable register of the unselected source at 0 (the register that
+       drives that clock gate's ``GATE`` pin)
+     - func3g, func1g5
+     - It stays 0 between rate changes. The selected side samples it, and
+       without the constant its first synchronizer stage would have no
+       arrival.
+   * - ``test_mode``
+     - all
+     - 0 in the functional modes. 1 in shift, so that ``tck`` reaches every
+       register and the clock gates stay open.
+   * - ``scan_en`` at 0
+     - func3g, func1g5
+     - The chip runs with it low outside test.
+
+Note that a rate change itself, with both sources of a switch running, is
+not a timing mode. Its handshake paths are the synchronizer crossings above,
+and the switch simulation covers its behaviour.
+
+Shift and the capture cycle
+---------------------------
+
+Shift holds only ``test_mode`` at 1 and leaves ``scan_en`` free. With
+``scan_en`` held at 1, the capture pulse (``scan_en`` low, one ``tck`` edge
+through all three trees) would never be timed, and a functional path between
+the link, fabric and APB trees, such as a Gray pointer bit, could be captured
+one pulse early without any report. Left free, both the scan path and the
+functional path into every flop are timed for setup and hold on ``tck``. In
+this mode all registers share one clock, so the crossings above become
+ordinary paths, and their hold checks depend on the three trees having the
+same insertion.
+
+Constraints in the flow
+-----------------------
+
+The flow reads ``flow/flow.sdc``, which sources both files with no
+``SIGNOFF_MODE``. You then get ``func3g`` with these differences.
+
+- All six clocks are created. ``fab_b`` and ``link_b`` reach only their side
+  of the switches, because the merge inputs stay held as in ``func3g``, so
+  those registers are placed, built into a tree and repaired too.
+- ``test_mode`` and ``scan_en`` are free and timed on ``tck`` (10 ns), so the
+  shift paths get hold repair. Each scan port has a delay on ``tck`` and,
+  once stitched, one on its chain's functional clock (``-add_delay``).
+- ``tck`` and the functional clocks are put in physically exclusive groups,
+  because they meet only behind the test clock muxes and never run together.
+  The crossing bounds are set between every pair of the five functional
+  clocks.
+
+The flow sources ``flow/flow.sdc`` again after the clock tree
+(``POST_CTS_TCL``, with ``::clock_tree_built`` set), so that the port budgets
+take their reference pins. ``scan.sdc`` finds the chains only once they are
+stitched, so until that second reading, placement sees only the ``tck``
+budgets of the scan ports.
+
+Sign-off configuration
+----------------------
+
+``signoff/ammer_xbar.toml`` lists the three modes with both SDC files, the
+crossing schemes, the scan insertion and the supply feed points. The limits
+come from ``signoff/ammer_xbar.limits.toml``, which is locked and must not be
+edited.
+
+=================== ============================================ =====================================
+Scheme              Sources                                      Structure
+=================== ============================================ =====================================
+reset               the three reset ports (functional modes)     ``ax_reset_sync`` in each domain
+synchroniser        Gray pointers of every ``ax_async_fifo``     one ``ax_sync`` per bit
+synchroniser        request and acknowledge toggles              ``ax_sync``
+synchroniser        channel guard flags and echoes               ``ax_sync``
+synchroniser        ``link_ready``, ``link_rate`` and ``pace``   ``ax_sync``
+                    levels
+synchroniser        switch requests and enables                  ``ax_sync``
+qualified           buffer and channel entries                   read under the synchronized pointer
+qualified           held OPEN body (``req_body``)                taken under the request toggle
+qualified           APB channel words                            taken under the request or
+                                                                 acknowledge toggle
+=================== ============================================ =====================================
+
+Scan is declared under ``[[inserted]]``. The functional comparison holds
+``scan_en`` and ``test_mode`` at 0, and the scan ports are compared only as
+the flow connects them.
+
+The static drop is judged with the block fed where the chip's TopMetal2
+straps cross the block's TopMetal1 stripes. The chip is assumed to run a
+horizontal TopMetal2 strap of each supply every 151.2 um (three stripe
+pitches), VSS straps midway between VDD straps, each joined by a via stack
+at every crossing with a TopMetal1 stripe of its own net. A pitch of this
+order is what a chip grid on TopMetal2 gives over a block of about
+2.4 x 1.9 mm, and it places a feed point within about 76 um of every point
+of every stripe. Feeding the whole length of every stripe would hide the
+drop along the TopMetal1 stripes, which the 3% limit must cover.
+
+======= ============================== ==============================
+Net     x of the feed points (um)      y of the feed points (um)
+======= ============================== ==============================
+VDD     core left + 37.8 + 50.4 n      core bottom + 37.8 + 151.2 m
+VSS     core left + 12.6 + 50.4 n      core bottom + 113.4 + 151.2 m
+======= ============================== ==============================
+
+The x positions are the centres of the TopMetal1 stripes that
+``flow/pdn.tcl`` draws (pitch 50.4 um, 3.2 um wide, VSS first at 12.6 um).
+The configuration lists the points for the current core of
+2398.08 x 1844.64 um (47 VDD and 48 VSS stripes, 12 rows each, 1,140 points).
+When the outline changes, the list must be rewritten with the rule above,
+or the drop check stops on a point that lies on no wire.
+
+What is not checked here
+------------------------
+
+- Paths inside a clock switch while both of its sources run are not timed in
+  any mode (see `Case analysis`_).
+- The link layers' capture of ``tx`` data against ``link_clk_out`` depends on
+  the insertion that they add after the pin. The block's budgets count from
+  its own mean arrival, so that offset is checked from the clock tree's
+  figures and not by these constraints.
+- Gray coding, pulse widths and data stability at the crossings are for the
+  testbench. Sign-off checks only the structure of each scheme.
