@@ -15,6 +15,7 @@ module ax_async_fifo #(
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
+  output logic             wr_empty,
 
   input  logic             rd_clk,
   input  logic             rd_rst_n,
@@ -60,6 +61,9 @@ module ax_async_fifo #(
   // Flag full straight from the synchronizer
   assign wr_full = ~wr_active | (wr_gray_q == {~rd_gray_seen[2:1], rd_gray_seen[0]});
   assign write = wr_en & ~wr_full;
+
+  // Flag empty as the write side sees it, once every entry has been read
+  assign wr_empty = ~wr_active | (wr_gray_q == rd_gray_seen);
 
   // Advance the write pointer
   always_ff @(posedge wr_clk or negedge wr_all_rst_n) begin

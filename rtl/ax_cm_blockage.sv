@@ -18,7 +18,8 @@ module ax_cm_blockage
   output logic [PHYS-1:0] on_cycle,
   output logic search_clean,
   input  logic recovery_start,
-  input  logic recovery_done
+  input  logic recovery_done,
+  input  logic recovery_reject
 );
 
   localparam logic [2:0] SEARCH_IDLE = 3'd0;
@@ -90,12 +91,16 @@ module ax_cm_blockage
   end
 
   // Count the partial pathway timeout in microsecond ticks
+  // A reject restarts every count, so that the pathways it frees, here or
+  // in an expander upstream, get a whole timeout before the next reject.
   always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
     if (!fab_rst_n_sync) begin
       ppt_count <= '0;
     end else begin
       for (int p = 0; p < PHYS; p++) begin
         if (!(waiting[p] && all_held[p])) begin
+          ppt_count[p] <= 5'd0;
+        end else if (recovery_reject) begin
           ppt_count[p] <= 5'd0;
         end else if (us_tick && ppt_count[p] != 5'd31) begin
           ppt_count[p] <= ppt_count[p] + 5'd1;

@@ -22,6 +22,7 @@ module ax_conn_manager
   output logic [PHYS-1:0][15:0] forward_awt,
   input  logic [PHYS-1:0] forward_busy,
   input  logic [PHYS-1:0] head_valid,
+  input  logic [PHYS-1:0] egress_empty,
   output logic [PHYS-1:0] ingress_flush,
   output logic [PHYS-1:0] partner_valid,
   output logic [PHYS-1:0][3:0] partner,
@@ -42,6 +43,7 @@ module ax_conn_manager
   localparam logic [2:0] STATE_PARTIAL = 3'd4;
   localparam logic [2:0] STATE_CONNECTED = 3'd5;
   localparam logic [2:0] STATE_CLOSING = 3'd6;
+  localparam logic [2:0] STATE_ENDING = 3'd7;
 
   function automatic logic [PHYS-1:0] lowest(input logic [PHYS-1:0] vector);
     return vector & (~vector + PHYS'(1));
@@ -71,6 +73,7 @@ module ax_conn_manager
   logic [PHYS-1:0] close_destination;
   logic [PHYS-1:0] drain_seen;
   logic [PHYS-1:0] granted;
+  logic [PHYS-1:0][3:0] end_code;
 
   // Arbitration inputs, one cycle old
   logic [PHYS-1:0] idle_before;
@@ -88,6 +91,7 @@ module ax_conn_manager
   logic [3:0] collision_phy;
 
   logic [PHYS-1:0] phy_up;
+  logic [PHYS-1:0] live;
   logic [PHYS-1:0] in_path;
   logic [PHYS-1:0] is_partial;
   logic [PHYS-1:0] is_waiting;
@@ -106,7 +110,12 @@ module ax_conn_manager
   logic [PHYS-1:0] path_reject;
   logic [PHYS-1:0] path_backoff;
   logic [PHYS-1:0] path_drained;
+  logic [PHYS-1:0] path_stop;
   logic [PHYS-1:0] path_end;
+  logic [PHYS-1:0] egress_drained;
+  logic [PHYS-1:0] routing;
+  logic [PHYS-1:0] carrying;
+  logic [PHYS-1:0][3:0] stop_code;
   logic [PHYS-1:0] path_accept;
   logic [PHYS-1:0] path_closing;
   logic [PHYS-1:0] drained_now;
@@ -122,6 +131,7 @@ module ax_conn_manager
   logic [PHYS-1:0] awt_count;
   logic [PHYS-1:0][2:0] state_next;
   logic [PHYS-1:0] is_closing;
+  logic [PHYS-1:0] is_ending;
   logic [PHYS-1:0] result_mask;
   logic [PHYS-1:0] unsettled_phys;
   logic [PHYS-1:0] has_idle;
@@ -174,10 +184,12 @@ module ax_conn_manager
       event_reject[p] = event_valid[p] && event_code[p] == EVENT_REJECT;
       event_close[p] = event_valid[p] && event_code[p] == EVENT_CLOSE;
       event_break[p] = event_valid[p] && event_code[p] == EVENT_BREAK;
-      in_path[p] = state[p] == STATE_PARTIAL || state[p] == STATE_CONNECTED || state[p] == STATE_CLOSING;
+      live[p] = state[p] == STATE_PARTIAL || state[p] == STATE_CONNECTED || state[p] == STATE_CLOSING;
+      in_path[p] = live[p] || state[p] == STATE_ENDING;
       is_partial[p] = state[p] == STATE_PARTIAL;
       is_waiting[p] = state[p] == STATE_WAIT;
       is_closing[p] = state[p] == STATE_CLOSING;
+      is_ending[p] = state[p] == STATE_ENDING;
     end
   end
 
@@ -214,9 +226,10 @@ module ax_conn_manager
       close_source_next[s] = close_source[s] || event_close[s];
       close_destination_next[s] = close_destination[s] || |(path[s] & event_close);
       drained_now[s] = !head_valid[s] && !(|(path[s] & head_valid)) && !forward_busy[s];
-      path_break[s] = in_path[s] && (event_break[s] || |(path[s] & event_break) || !phy_up[s] || |(path[s] & ~phy_up));
+      path_break[s] = live[s] && (event_break[s] || |(path[s] & event_break) || !phy_up[s] || |(path[s] & ~phy_up));
       path_reject[s] = is_partial[s] && destination_reject[s] && !path_break[s];
       path_drained[s] = state[s] == STATE_CLOSING && drain_seen[s] && drained_now[s];
+      egress_drained[s] = egress_empty[s] && |(path[s] & egress_empty) && !forward_busy[s];
     end
   end
 
@@ -235,14 +248,28 @@ module ax_conn_manager
     collision_lost = collision_valid && !collision_wins ? collision_phy_onehot : '0;
   end
 
+  // Stop a pathway, then end it once both egress buffers are empty
+  // The responses wait for the egress buffers, so that they reach the link layers after every dword that was delivered.
   always_comb begin
     for (int s = 0; s < PHYS; s++) begin
-      path_end[s] = path_break[s] || path_reject[s] || path_backoff[s] || path_drained[s];
-      path_accept[s] = is_partial[s] && destination_accept[s] && !path_end[s];
-      path_closing[s] = !path_end[s] && state[s] != STATE_CLOSING && in_path[s] && close_source_next[s] && close_destination_next[s];
+      path_stop[s] = path_break[s] || path_reject[s] || path_backoff[s] || path_drained[s];
+      path_end[s] = is_ending[s] && egress_drained[s];
+      path_accept[s] = is_partial[s] && destination_accept[s] && !path_stop[s];
+      path_closing[s] = !path_stop[s] && state[s] != STATE_CLOSING && live[s] && close_source_next[s] && close_destination_next[s];
+      routing[s] = live[s] && !path_stop[s];
+      if (path_reject[s]) begin
+        stop_code[s] = RESP_OPEN_REJECT;
+      end else if (path_break[s] || path_drained[s]) begin
+        stop_code[s] = RESP_CLOSED;
+      end else if (collision_reverse) begin
+        stop_code[s] = RESP_BACKOFF_REVERSE_PATH;
+      end else begin
+        stop_code[s] = RESP_BACKOFF_RETRY;
+      end
     end
     for (int d = 0; d < PHYS; d++) begin
       destination_end[d] = |(source_of[d] & path_end);
+      carrying[d] = |(source_of[d] & routing);
     end
   end
 
@@ -294,16 +321,8 @@ module ax_conn_manager
       end
       if (path_end[p]) begin
         source_valid[p] = 1'b1;
+        source_code[p] = end_code[p];
         terminate[p] = 1'b1;
-        if (path_break[p] || path_drained[p]) begin
-          source_code[p] = RESP_CLOSED;
-        end else if (path_reject[p]) begin
-          source_code[p] = RESP_OPEN_REJECT;
-        end else if (collision_reverse) begin
-          source_code[p] = RESP_BACKOFF_REVERSE_PATH;
-        end else begin
-          source_code[p] = RESP_BACKOFF_RETRY;
-        end
       end
     end
   end
@@ -345,6 +364,8 @@ module ax_conn_manager
         default: begin
           if (path_end[p]) begin
             state_next[p] = STATE_IDLE;
+          end else if (path_stop[p]) begin
+            state_next[p] = STATE_ENDING;
           end else if (path_closing[p]) begin
             state_next[p] = STATE_CLOSING;
           end else if (path_accept[p]) begin
@@ -376,12 +397,13 @@ module ax_conn_manager
     end
   end
 
-  // Load the route and the outbound phy
+  // Load the route, the outbound phy and the final response
   always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
     if (!fab_rst_n_sync) begin
       dest_mask <= '0;
       rate_3g <= '0;
       path <= '0;
+      end_code <= '0;
     end else begin
       for (int p = 0; p < PHYS; p++) begin
         if (route_ok[p]) begin
@@ -390,6 +412,9 @@ module ax_conn_manager
         end
         if (grant_commit[p]) begin
           path[p] <= grant_phy;
+        end
+        if (path_stop[p]) begin
+          end_code[p] <= stop_code[p];
         end
       end
     end
@@ -585,10 +610,12 @@ module ax_conn_manager
     .on_cycle(on_cycle),
     .search_clean(search_clean),
     .recovery_start(start_recovery),
-    .recovery_done(done_recovery)
+    .recovery_done(done_recovery),
+    .recovery_reject(|recovery_reject)
   );
 
   // Drive the crossbar map, pacing and port strobes
+  // The ingress of a phy outside a live pathway is flushed, so that stray dwords never reach a later partner.
   always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
     if (!fab_rst_n_sync) begin
       partner_valid <= '0;
@@ -599,11 +626,11 @@ module ax_conn_manager
       req_ack <= '0;
     end else begin
       for (int p = 0; p < PHYS; p++) begin
-        partner_valid[p] <= in_path[p] || dest_busy[p];
+        partner_valid[p] <= routing[p] || carrying[p];
         partner[p] <= encode(in_path[p] ? path[p] : source_of[p]);
         pace[p] <= link_rate[p] && (in_path[p] && !rate_3g[p] || |(source_of[p] & ~rate_3g));
-        forward_start[p] <= granted[p] && in_path[p] && !path_end[p];
-        ingress_flush[p] <= path_end[p] || destination_end[p];
+        forward_start[p] <= granted[p] && routing[p];
+        ingress_flush[p] <= !(routing[p] || carrying[p]);
         req_ack[p] <= terminate[p];
       end
     end

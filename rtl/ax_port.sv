@@ -46,6 +46,7 @@ module ax_port
   output logic          forward_busy,
   input  logic          ingress_flush,
   output logic          egress_full,
+  output logic          egress_empty,
   input  logic          egress_write,
   input  logic [33:0]   egress_data,
   input  logic          resp_write,
@@ -263,6 +264,7 @@ module ax_port
     .wr_en        (rx_data_dword),
     .wr_data      (rx_dword_q),
     .wr_full      (),
+    .wr_empty     (),
     .rd_clk       (clk_fab),
     .rd_rst_n     (fab_rst_n),
     .rd_all_rst_n (fab_all_rst_n),
@@ -303,6 +305,9 @@ module ax_port
       forward_active_q <= 1'b1;
       forward_index_q <= '0;
       forward_awt_q <= forward_awt;
+    end else if (ingress_flush) begin
+      forward_active_q <= 1'b0;
+      forward_index_q <= '0;
     end else if (forward_active_q & head_read) begin
       forward_active_q <= (forward_index_q != 3'd6);
       forward_index_q <= (forward_index_q == 3'd6) ? 3'd0 : forward_index_q + 3'd1;
@@ -319,12 +324,12 @@ module ax_port
     end
   end
 
-  // Select the head
-  assign head_valid = forward_active_q | (~ingress_empty & ~flushing);
+  // Select the head, holding the ingress back while a forward starts
+  assign head_valid = (forward_active_q & ~ingress_flush) | (~ingress_empty & ~flushing & ~forward_start);
   assign head_data = forward_active_q ? {2'b10, forward_dword} : {1'b0, ingress_data};
   assign ingress_read = (head_read & ~forward_active_q) | flushing;
 
-  logic        egress_empty;
+  logic        egress_link_empty;
   logic [33:0] egress_word;
   logic        egress_read;
   logic        pace_q;
@@ -348,6 +353,7 @@ module ax_port
     .wr_en        (egress_write),
     .wr_data      (egress_data),
     .wr_full      (egress_full),
+    .wr_empty     (egress_empty),
     .rd_clk       (clk_link),
     .rd_rst_n     (link_rst_n),
     .rd_all_rst_n (link_all_rst_n),
@@ -355,7 +361,7 @@ module ax_port
     .rd_active    (link_active),
     .rd_clear     (link_clear),
     .rd_en        (egress_read),
-    .rd_empty     (egress_empty),
+    .rd_empty     (egress_link_empty),
     .rd_data      (egress_word)
   );
 
@@ -378,10 +384,9 @@ module ax_port
   );
 
   // Skip the cycle after each paced dword
-  assign egress_read = ~egress_empty & ~(pace_seen & tx_valid_q);
+  assign egress_read = ~egress_link_empty & ~(pace_seen & tx_valid_q);
 
-  // Register the transmit dword
-  // The dword stays on tx_dword through the skipped cycle.
+  // Register the transmit dword, zero while not valid
   always_ff @(posedge clk_link or negedge link_rst_n) begin
     if (!link_rst_n) begin
       tx_dword_q <= '0;
@@ -389,10 +394,8 @@ module ax_port
       tx_open_q <= 1'b0;
     end else begin
       tx_valid_q <= egress_read;
-      if (egress_read) begin
-        tx_dword_q <= egress_word[32:0];
-        tx_open_q <= egress_word[33];
-      end
+      tx_dword_q <= egress_read ? egress_word[32:0] : '0;
+      tx_open_q <= egress_read & egress_word[33];
     end
   end
 
@@ -419,6 +422,7 @@ module ax_port
     .wr_en        (event_write),
     .wr_data      (event_delay_q),
     .wr_full      (),
+    .wr_empty     (),
     .rd_clk       (clk_fab),
     .rd_rst_n     (fab_rst_n),
     .rd_all_rst_n (fab_all_rst_n),
@@ -454,6 +458,7 @@ module ax_port
     .wr_en        (resp_write),
     .wr_data      (resp_code),
     .wr_full      (),
+    .wr_empty     (),
     .rd_clk       (clk_link),
     .rd_rst_n     (link_rst_n),
     .rd_all_rst_n (link_all_rst_n),
@@ -468,7 +473,7 @@ module ax_port
   assign abort_now = link_active & abort_pending_q;
   assign resp_read = ~resp_empty & ~abort_now;
 
-  // Register the response
+  // Register the response, zero while not valid
   always_ff @(posedge clk_link or negedge link_rst_n) begin
     if (!link_rst_n) begin
       resp_valid_q <= 1'b0;
@@ -479,6 +484,8 @@ module ax_port
         resp_q <= RESP_ABORTED;
       end else if (resp_read) begin
         resp_q <= resp_word;
+      end else begin
+        resp_q <= RESP_NONE;
       end
     end
   end
@@ -556,6 +563,7 @@ module ax_port
     .wr_en        (bcast_in_valid_q & link_accept),
     .wr_data      (bcast_in_type_q),
     .wr_full      (),
+    .wr_empty     (),
     .rd_clk       (clk_fab),
     .rd_rst_n     (fab_rst_n),
     .rd_all_rst_n (fab_all_rst_n),
@@ -587,6 +595,7 @@ module ax_port
     .wr_en        (bcast_send),
     .wr_data      (bcast_send_type),
     .wr_full      (bcast_out_full),
+    .wr_empty     (),
     .rd_clk       (clk_link),
     .rd_rst_n     (link_rst_n),
     .rd_all_rst_n (link_all_rst_n),
@@ -600,16 +609,14 @@ module ax_port
 
   assign bcast_send_ready = ~bcast_out_full;
 
-  // Register the broadcast output
+  // Register the broadcast output, zero while not valid
   always_ff @(posedge clk_link or negedge link_rst_n) begin
     if (!link_rst_n) begin
       bcast_out_valid_q <= 1'b0;
       bcast_out_type_q <= '0;
     end else begin
       bcast_out_valid_q <= ~bcast_out_empty;
-      if (!bcast_out_empty) begin
-        bcast_out_type_q <= bcast_out_word;
-      end
+      bcast_out_type_q <= bcast_out_empty ? 2'd0 : bcast_out_word;
     end
   end
 
