@@ -94,9 +94,11 @@ Code  Name       Meaning
 A phy gives ACCEPT or REJECT only as the destination of a forwarded OPEN, and
 CLOSE or BREAK only while it is in a pathway. It gives at most one event of
 each kind for one pathway. An event is given in the same link cycle as the
-last dword that it follows (the CLOSE primitive, for example), or later. Every
-dword that was presented in or before that cycle is delivered ahead of the
-teardown that the event causes.
+last dword that it follows (the CLOSE primitive, for example), or later.
+After CLOSE, every dword that was presented in or before that cycle is
+delivered ahead of the teardown. BREAK and REJECT end the pathway at once,
+so dwords of it that have not yet been delivered are discarded. Dwords
+presented on a phy that is in no pathway are discarded too.
 
 Responses (``resp``)
 ~~~~~~~~~~~~~~~~~~~~
@@ -123,8 +125,10 @@ Code   Name                     Given to, and when
 A request ends with exactly one terminating response to its source: a reject
 (3 to 6), ARB_LOST, a backoff (7, 8), OPEN_REJECT, CLOSED or ABORTED. The
 destination phy of a pathway receives CLOSED (or ABORTED) when that pathway
-ends, whatever the reason. After its terminating response a phy is idle, and
-its link layer may present a new OPEN in the next cycle.
+ends, whatever the reason. A terminating response is given only after every dword of the pathway
+that is still to be delivered to that phy has left on ``tx_dword``. After its
+terminating response a phy is idle, and its link layer may present a new
+OPEN in the next cycle.
 
 Connection sequence
 ~~~~~~~~~~~~~~~~~~~
@@ -222,7 +226,9 @@ for a partial pathway j whose outbound phy belongs to the port that received
 the waiting candidate k. A cycle through the matrix is a blockage. The
 candidate on a cycle with the lowest pathway recovery priority (pathway
 blocked count, then source SAS address, then the higher phy number) receives
-REJECT_PATHWAY_BLOCKED.
+REJECT_PATHWAY_BLOCKED. Every reject for pathway blocked restarts the timeout
+of every other candidate, so the devices get a whole timeout to recover
+before the next reject.
 
 Rate matching
 ~~~~~~~~~~~~~
@@ -253,7 +259,7 @@ access that a fabric reset cuts off ends with ``apb_slverr``, and a write is
 answered without error only after the fabric has performed it. An unmapped
 address ends with ``apb_slverr`` after the round trip to the fabric.
 ``apb_addr[1:0]`` is ignored. Writes to ID and RATE_STATUS are ignored
-without error, and a read of TABLE_CMD returns 0. For a few ``pclk`` cycles
+without error, and a read of TABLE_CMD returns 0. For up to 8 ``pclk`` cycles
 after a fabric or APB reset ends, the channel to the fabric is still closed
 and a fabric register access ends with ``apb_slverr``. An access that a
 reset cut off may still have been performed by the fabric, so firmware must

@@ -193,7 +193,8 @@ wide host port and its drives forms a two-node cycle for the few
 microseconds before the host accepts, and a healthy OPEN would be rejected.
 
 The transitive closure of the 12x12 matrix is computed by repeated squaring
-in a fixed number of fabric cycles. A candidate on a cycle is blocked. The
+in a fixed number of fabric cycles. A candidate on a cycle is blocked. Each
+reject for pathway blocked restarts the timeout of every other candidate. The
 blocked candidate with the lowest pathway recovery priority (pathway blocked
 count, then source SAS address, then the higher phy number) is rejected with
 pathway blocked. The matrix is taken afresh before the search, and a reject
@@ -203,8 +204,10 @@ is given only if the candidate is still waiting when the search ends.
 the link on either phy, on a reject from the destination, or on a backoff.
 After CLOSE the manager waits until both ingress buffers are empty, so that
 every dword presented before the event reaches the partner. After BREAK or a
-reject it flushes them. Both phys are then free, and each receives its
-response as the interface document gives.
+reject it flushes them. The crossbar then stops for the pair, and the final
+responses wait until both egress buffers are empty, so that no response
+overtakes a dword. Both phys are then free. The ingress buffer of a phy that
+is in no pathway is flushed continuously.
 
 **Rate matching.** The manager sets a pace flag for each phy of a
 1.5 Gbps connection whose link rate is 3.0 Gbps. The port unit's tx side
