@@ -1,0 +1,39 @@
+# AMMER-XBAR build
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+CONFIG := signoff/ammer_xbar.toml
+JOBS ?= 8
+
+.PHONY: all ci check-function check-early fourstate model signoff clean
+
+all: signoff
+
+-include flow/flow.mk
+-include model/model.mk
+
+# Run the checks that CI runs
+ci: check-function flow-place check-early check-floorplan fourstate model-test
+
+# Check the bench, lock and mutants
+check-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+
+# Check constraints on the placed database in every mode
+check-early: flow-place
+	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff/early
+
+# Check that no control output is unknown after reset
+fourstate:
+	bash tests/run_fourstate.sh
+
+# Run the reference model's self-test
+model-test:
+	python3 tests/test_model.py
+
+# Rebuild everything and run the whole sign-off
+signoff: flow-final
+	signoff run $(CONFIG) -j $(JOBS)
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,79 @@
+# AMMER-XBAR flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = ammer_xbar
+export DESIGN_NICKNAME = ammer_xbar
+export PLATFORM = ihp-sg13g2
+
+# Sources and constraints
+export VERILOG_FILES ?= $(shell python3 $(FLOW_DIR)/design_files.py $(PROJECT_ROOT))
+export AX_CONSTRAINTS_DIR ?= $(PROJECT_ROOT)/constraints
+export SDC_FILE ?= $(FLOW_DIR)/flow.sdc
+export AX_SDC_FILE := $(SDC_FILE)
+
+# Route-table macro
+SRAM_NAME = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+
+# Corners
+# The cells' fast view is at -40 C and the macro's at -55 C. Hold is repaired
+# to 0.1 ns because a margin of 0.03 ns left nothing at sign-off.
+export CORNERS = slow fast
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7042
+export REMOVE_ABC_BUFFERS = 1
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# Floorplan, from the synthesized netlist
+export FLOORPLAN_DIR = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export FLOORPLAN_TCL = $(FLOORPLAN_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/hooks/make_tracks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/macro_placement.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/hooks/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/hooks/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/io_placement.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/supply_connect.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/hooks/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/supply_connect.tcl
+export SCAN_CHAINS = 16
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(FLOW_DIR)/hooks/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl
+
+# Finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

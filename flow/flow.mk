@@ -1,0 +1,91 @@
+# AMMER-XBAR flow targets
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_THREADS ?= 4
+FLOW_VARIANT ?= base
+
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ammer_xbar/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/ammer_xbar/$(FLOW_VARIANT)
+FLOW_PLAN = $(FLOW_WORK)/floorplan/$(FLOW_VARIANT)
+FLOW_PLAN_ARGS ?=
+FLOW_HOOKS = $(FLOW_DIR)/hooks
+FLOW_RTL = $(shell python3 $(FLOW_DIR)/design_files.py $(FLOW_ROOT))
+PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Pass on VERILOG_FILES or SDC_FILE when they are given on the command line
+FLOW_VARS = DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
+  $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)") \
+  $(if $(SDC_FILE),SDC_FILE=$(SDC_FILE))
+ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) $(FLOW_VARS)
+
+.PHONY: flow-synth flow-floorplan flow-place flow-final check-place check-floorplan flow-image flow-clean
+
+flow-synth: $(FLOW_RESULTS)/1_synth.odb
+flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+flow-place: $(PLACED_ODB) check-place check-floorplan
+
+# Synthesis
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_DIR)/synth.tcl $(if $(VERILOG_FILES),,$(FLOW_RTL))
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+# Outline, macro slots and pin ranges from the netlist
+$(FLOW_PLAN)/floorplan.mk: $(FLOW_RESULTS)/1_synth.odb $(FLOW_DIR)/floorplan.py
+	python3 $(FLOW_DIR)/floorplan.py --netlist $(FLOW_RESULTS)/1_2_yosys.v --output $(FLOW_PLAN) $(FLOW_PLAN_ARGS)
+
+# Floorplan stages, each rerun when its own script changes
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_PLAN)/floorplan.mk $(FLOW_HOOKS)/scan_replace.tcl \
+    $(FLOW_HOOKS)/make_tracks.tcl $(FLOW_HOOKS)/fastroute.tcl
+	$(ORFS) do-2_1_floorplan
+
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_HOOKS)/macro_placement.tcl
+	$(ORFS) do-2_2_floorplan_macro
+
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_HOOKS)/tapcell.tcl
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_DIR)/pdn.tcl
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Global placement, scan stitching and pins
+$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_HOOKS)/scan_stitch.tcl
+	$(ORFS) do-3_1_place_gp_skip_io
+
+$(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_HOOKS)/io_placement.tcl
+	$(ORFS) do-3_2_place_iop
+
+$(PLACED_ODB): $(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_HOOKS)/supply_connect.tcl
+	$(ORFS) do-3_3_place_gp
+
+# Constraints, grid and macros on the placed design
+check-place: $(PLACED_ODB)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/check_place.tcl RUN_LOG_NAME_STEM=3_3_check
+	grep -q "^Placement check passed" $(FLOW_LOGS)/3_3_check.log
+
+# Floorplan and scan targets
+check-floorplan: $(PLACED_ODB)
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --odb $(PLACED_ODB) --config $(FLOW_DIR)/config.mk
+
+# Remaining stages to the final database
+flow-final: flow-place
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) cts
+	$(ORFS) route
+	$(ORFS) finish
+
+# Picture of the placed design
+flow-image: $(PLACED_ODB)
+	ODB=$(PLACED_ODB) DEF=$(FLOW_WORK)/3_3_place_gp.def openroad -no_init -exit $(FLOW_DIR)/write_def.tcl
+	klayout -b -r $(FLOW_DIR)/save_image.py -rd def_file=$(FLOW_WORK)/3_3_place_gp.def \
+	  -rd image=$(FLOW_WORK)/3_3_place_gp.png
+
+# Any other ORFS target, for example make flow-orfs-gui_place
+flow-orfs-%:
+	$(ORFS) $*
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_PLAN)

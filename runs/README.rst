@@ -1,0 +1,16 @@
+Implementation runs
+===================
+
+Each run that decided something has a record beside this table. Slack is at
+the slow and fast corners together, in the flow's mode, and the area is the
+design area with the macros. The trial global routes were run on the
+detailed placement without a clock tree.
+
+======================== ================== ======== ======== ========= ========= ======= ==========
+Run                      Stage reached      WNS (ns) TNS (ns) Hold (ns) Overflow  DRC     Area (um2)
+======================== ================== ======== ======== ========= ========= ======= ==========
+`pdn_1 <pdn_1.rst>`_     grid, PDN-0179
+`place_1 <place_1.rst>`_ global placement   -5.23    -34,968  -0.45     0.099     not run 2,010,235
+`place_1 <place_1.rst>`_ trial global route                             131 edges not run
+`spine_1 <spine_1.rst>`_ trial global route                             61 edges  not run
+======================== ================== ======== ======== ========= ========= ======= ==========
