@@ -125,10 +125,20 @@ Code   Name                     Given to, and when
 A request ends with exactly one terminating response to its source: a reject
 (3 to 6), ARB_LOST, a backoff (7, 8), OPEN_REJECT, CLOSED or ABORTED. The
 destination phy of a pathway receives CLOSED (or ABORTED) when that pathway
-ends, whatever the reason. A terminating response is given only after every dword of the pathway
-that is still to be delivered to that phy has left on ``tx_dword``. After its
-terminating response a phy is idle, and its link layer may present a new
-OPEN in the next cycle.
+ends, whatever the reason. Responses and tx dwords of one phy reach the link layer in the order in
+which the block issued them. A terminating response is given only after
+every dword of the pathway that is still to be delivered to that phy has
+left on ``tx_dword``, and ARB_LOST only after the forwarded OPEN that caused
+it. On ACCEPT, OPEN_ACCEPT reaches the source ahead of every dword that the
+destination presented after its ACCEPT.
+
+After its terminating response a phy is idle, and its link layer may present
+a new OPEN in the next cycle. Once the link layer has seen the terminating
+response it presents nothing more of the old pathway. For a quiet time of 32
+fabric cycles after a phy's pathway ends, the block drops rx dwords and
+events on that phy and does not choose it as a destination, so that nothing
+of the old pathway can reach a new one. An OPEN is still taken during the
+quiet time.
 
 Connection sequence
 ~~~~~~~~~~~~~~~~~~~
@@ -138,7 +148,8 @@ Connection sequence
    ``rx_open`` high, in consecutive link cycles. Byte 0 of the frame is in
    bits 31:24 of the first dword, and bit 32 is 0. The request is made when
    the seventh dword has been taken. A phy presents a new OPEN only while it
-   has no request of its own open.
+   has no request and no pathway, or while it is the destination of a
+   forwarded OPEN that it has not answered (a collision).
 2. The block routes the destination SAS address, arbitrates, and either
    answers with a reject (3 to 5) or waits until a usable phy of the
    destination port is idle.
@@ -209,26 +220,37 @@ Collisions on a destination phy
 
 If a phy that is the destination of a forwarded, not yet accepted OPEN (i)
 receives an OPEN of its own (k), the two are compared by AWT and then source
-SAS address. If k is strictly greater, pathway i ends: its source receives
+SAS address. The AWT of i is the value with which it was forwarded. If k is strictly greater, pathway i ends: its source receives
 BACKOFF_REVERSE_PATH when k's destination address equals i's source address,
 else BACKOFF_RETRY, and the phy receives CLOSED. k then proceeds as a new
-request. Otherwise the phy receives ARB_LOST and k is dropped.
+request. Otherwise the phy receives ARB_LOST and k is dropped. After presenting k,
+the link layer waits for the block's verdict (ARB_LOST, or CLOSED for the
+forwarded pathway) before it answers i. An OPEN received on the destination
+of an accepted connection is held until that connection ends.
 
 Pathway blockage
 ~~~~~~~~~~~~~~~~
 
-A waiting request is a candidate once every usable phy of its destination
-port is held by a partial pathway (forwarded, not yet accepted) and the
-request has waited the partial pathway timeout (``PPT``) since that became
-true. The wait-for matrix has a bit (i, j) for a waiting candidate i and a
-partial pathway j that holds a phy of i's destination port, and a bit (j, k)
-for a partial pathway j whose outbound phy belongs to the port that received
-the waiting candidate k. A cycle through the matrix is a blockage. The
+A phy is held by a partial pathway (forwarded, not yet accepted) or by a
+waiting request that it received itself. A waiting request is a candidate
+once every usable phy of its destination port is so held and the request
+has waited the partial pathway timeout (``PPT``) since that became true.
+Without the second kind of holder, two requests that wait for each other's
+phy (drive 0 opening drive 1 while drive 1 opens drive 0) would wait for
+ever. The wait-for matrix has a bit (i, j) for a waiting candidate i and a
+holder j of a phy of i's destination port, and a bit (j, k) for a partial
+pathway j whose outbound phy belongs to the port that received the waiting
+candidate k. A waiting holder j is itself a node whose bits are those of a
+waiting request. A cycle through the matrix is a blockage. The
 candidate on a cycle with the lowest pathway recovery priority (pathway
 blocked count, then source SAS address, then the higher phy number) receives
-REJECT_PATHWAY_BLOCKED. Every reject for pathway blocked restarts the timeout
-of every other candidate, so the devices get a whole timeout to recover
-before the next reject.
+REJECT_PATHWAY_BLOCKED. One request is rejected
+per search, the lowest among the candidates on any cycle. Every reject for
+pathway blocked restarts the timeout of every other candidate, so the
+devices get a whole timeout to recover before the next reject. A search
+during which a phy with a bit in its matrix changed state (an accept, a
+reject, a teardown) gives no reject and starts again, so an OPEN that is
+accepted during the search never causes one.
 
 Rate matching
 ~~~~~~~~~~~~~
