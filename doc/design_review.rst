@@ -194,6 +194,38 @@ and `Status`_ says which of those have run.
        functional paths on ``tck`` are timed for setup and hold.
      - Sign-off timing in shift mode at both corners.
 
+Later changes
+-------------
+
+Two changes were made to the plan after the first placement, each from a
+run, and were read against the same cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - With a 60 um spine between the macro columns, a trial global route
+       left 131 overflowing edges, 19 of them vertical in the spine where the
+       way logic leaves the macro block.
+     - medium
+     - The spine is 100 um (61 overflowing edges on the same netlist). The
+       block still leaves 611 um east of it for the host port band.
+     - Run record ``spine_1``. Floorplan check in CI.
+   * - L2
+     - Metal5 stripes across the logic left Metal1 rails without a via stack
+       to TopMetal1, and the spine's rows could not be joined
+       (PDN-0179).
+     - medium
+     - Metal5 carries supply only over the macros and in the ring, and the
+       rails reach TopMetal1 directly.
+     - Run record ``pdn_1``. Sign-off grid and IR drop checks.
+
 Status
 ------
 

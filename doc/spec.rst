@@ -172,7 +172,9 @@ receive an OPEN from its own device before it answers. The manager compares
 the two by AWT and source address. The new OPEN wins only if it is strictly
 greater. Its winning ends the forwarded pathway with a backoff to the
 pathway's source, a reverse-path backoff when the new OPEN is addressed to
-that source. Otherwise the new OPEN loses arbitration and is dropped.
+that source. Otherwise the new OPEN loses arbitration and is dropped, and
+its ARB_LOST is given only after the forwarded OPEN has been written to
+that phy's egress buffer, so the link layer sees them in order.
 
 **Pathway blockage.** Partial pathways can wait on each other in a cycle
 across two expanders, for example when two drives' OPENs are forwarded out of
@@ -186,9 +188,12 @@ column for each phy's OPEN:
   for each waiting candidate k that was received on a phy of port X, because
   the device on port X may be waiting for j.
 
-A waiting request becomes a candidate only once every usable phy of its
-destination port is held by a partial pathway and the partial pathway
-timeout has passed since then. Without this rule, ordinary traffic between a
+A phy is held by a partial pathway or by its own waiting request. The
+second kind of holder is needed because two drives that open each other in
+the same microsecond each wait for a phy that the other's request holds,
+and nothing else would ever end that wait. A waiting request becomes a
+candidate only once every usable phy of its destination port is so held
+and the partial pathway timeout has passed since then. Without this rule, ordinary traffic between a
 wide host port and its drives forms a two-node cycle for the few
 microseconds before the host accepts, and a healthy OPEN would be rejected.
 
@@ -197,8 +202,11 @@ in a fixed number of fabric cycles. A candidate on a cycle is blocked. Each
 reject for pathway blocked restarts the timeout of every other candidate. The
 blocked candidate with the lowest pathway recovery priority (pathway blocked
 count, then source SAS address, then the higher phy number) is rejected with
-pathway blocked. The matrix is taken afresh before the search, and a reject
-is given only if the candidate is still waiting when the search ends.
+pathway blocked. The matrix is taken afresh before the search. If a phy with a bit in that
+snapshot changes state during the search, the search gives no reject and
+starts again, because an OPEN accepted during the search may have broken
+the cycle. Changes to other phys do not cancel it, so unrelated traffic
+cannot starve the search.
 
 **Teardown.** A pathway ends on CLOSE from both phys, on BREAK or loss of
 the link on either phy, on a reject from the destination, or on a backoff.
@@ -208,6 +216,13 @@ reject it flushes them. The crossbar then stops for the pair, and the final
 responses wait until both egress buffers are empty, so that no response
 overtakes a dword. Both phys are then free. The ingress buffer of a phy that
 is in no pathway is flushed continuously.
+
+For 32 fabric cycles after its pathway ends a phy is quiet: its rx dwords
+and events are dropped and it is not chosen as a destination. The quiet time
+covers the terminating response's crossing, the link layer's reaction and
+the crossing back, so a dword or an ACCEPT of the old pathway that the link
+layer presented before it saw the response never reaches a new pathway.
+Model checking found each of these cases.
 
 **Rate matching.** The manager sets a pace flag for each phy of a
 1.5 Gbps connection whose link rate is 3.0 Gbps. The port unit's tx side
@@ -333,7 +348,7 @@ the outline from the synthesized netlist.
 Region                         Place
 ============================== ===================================================================
 SRAM block                     North-west corner, flush with the north and west core edges. Two
-                               columns of three macros (``ROUTE_WAYS`` = 6) with a 60 um spine
+                               columns of three macros (``ROUTE_WAYS`` = 6) with a 100 um spine
                                between them. Rows are paired back to back (R0 over MX), so each
                                pair faces one 100 um pin channel, and the third row faces its own
 Way logic                      Read registers and tag compares in the pin channels, address and
@@ -381,11 +396,14 @@ tree is built.
 Power grid
 ----------
 
-The grid has Metal1 rails, horizontal Metal5 stripes and vertical TopMetal1
-stripes, with the block's supply pins on TopMetal1. TopMetal2 belongs to
-the chip. The macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
-are crossed by Metal5 stripes of a macro grid, pitched to leave Metal5
-signal tracks over the macros. The static drop limit is 3% per rail, fed at
+The grid has Metal1 rails and vertical TopMetal1 stripes, with the block's
+supply pins on TopMetal1. TopMetal2 belongs to the chip. The macros' Metal4
+supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are crossed by horizontal
+Metal5 stripes of a macro grid, pitched to leave Metal5 signal tracks over
+the macros, and Metal5 also carries the ring. Metal5 stripes across the
+logic were tried first, but each left the Metal1 rails near it without a via
+stack to TopMetal1, and the rows in the spine could not be joined at all, so
+the logic's rails reach TopMetal1 directly. The static drop limit is 3% per rail, fed at
 the chip's TopMetal2 strap crossings that the integration notes assume.
 
 Budgets
