@@ -92,7 +92,8 @@ Code  Name       Meaning
 ===== ========== ==================================================================
 
 A phy gives ACCEPT or REJECT only as the destination of a forwarded OPEN, and
-CLOSE or BREAK only while it is in a pathway. It gives at most one event of
+CLOSE or BREAK only while it is in a pathway. A phy gives no event in the
+link cycle before an ACCEPT. It gives at most one event of
 each kind for one pathway. An event is given in the same link cycle as the
 last dword that it follows (the CLOSE primitive, for example), or later.
 After CLOSE, every dword that was presented in or before that cycle is
@@ -129,8 +130,9 @@ ends, whatever the reason. Responses and tx dwords of one phy reach the link lay
 which the block issued them. A terminating response is given only after
 every dword of the pathway that is still to be delivered to that phy has
 left on ``tx_dword``, and ARB_LOST only after the forwarded OPEN that caused
-it. On ACCEPT, OPEN_ACCEPT reaches the source ahead of every dword that the
-destination presented after its ACCEPT.
+it has left on ``tx_dword``. On ACCEPT, OPEN_ACCEPT reaches the source no
+later than the first dword that the destination presented after its ACCEPT,
+and may come in the same link cycle.
 
 After its terminating response a phy is idle, and its link layer may present
 a new OPEN in the next cycle. Once the link layer has seen the terminating
@@ -138,7 +140,7 @@ response it presents nothing more of the old pathway. For a quiet time of 32
 fabric cycles after a phy's pathway ends, the block drops rx dwords and
 events on that phy and does not choose it as a destination, so that nothing
 of the old pathway can reach a new one. An OPEN is still taken during the
-quiet time.
+quiet time, and a new OPEN ends it.
 
 Connection sequence
 ~~~~~~~~~~~~~~~~~~~

@@ -587,6 +587,7 @@ module ammer_xbar
   logic [PHYS-1:0][15:0]   forward_awt;
   logic [PHYS-1:0]         forward_busy;
   logic [PHYS-1:0]         ingress_flush;
+  logic [PHYS-1:0]         ingress_hold;
   logic [PHYS-1:0]         egress_full;
   logic [PHYS-1:0]         egress_empty;
   logic [PHYS-1:0]         egress_write;
@@ -665,7 +666,7 @@ module ammer_xbar
   logic [PHYS-1:0][3:0] partner;
 
   ax_crossbar u_crossbar (
-    .head_valid    (head_valid),
+    .head_valid    (head_valid & ~ingress_hold),
     .head_data     (head_data),
     .head_read     (head_read),
     .egress_full   (egress_full),
@@ -764,6 +765,7 @@ module ammer_xbar
     .head_valid     (head_valid),
     .egress_empty   (egress_empty),
     .ingress_flush  (ingress_flush),
+    .ingress_hold   (ingress_hold),
     .partner_valid  (partner_valid),
     .partner        (partner),
     .pace           (pace),

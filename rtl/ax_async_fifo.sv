@@ -2,7 +2,9 @@
 
 module ax_async_fifo #(
   parameter int WIDTH = 33,
-  parameter bit GATED = 1'b1
+  parameter bit GATED = 1'b1,
+  parameter bit WR_ACTIVE_AHEAD = 1'b0,
+  parameter bit RD_ACTIVE_AHEAD = 1'b0
 ) (
   input  logic             test_mode,
 
@@ -46,6 +48,47 @@ module ax_async_fifo #(
   assign wr_gray_next = (wr_binary + 3'd1) ^ ((wr_binary + 3'd1) >> 1);
   assign rd_gray_next = (rd_binary + 3'd1) ^ ((rd_binary + 3'd1) >> 1);
 
+  logic wr_active_now;
+  logic rd_active_now;
+
+  // Keep a local copy of each active flag that is given a cycle ahead
+  // A port's active flag reaches all of its buffers, and the copy keeps
+  // that fan-out off the flags on the crossbar's paths. The copy is reset
+  // by the combined reset, which also keeps synthesis from merging it with
+  // the port's own flag. After a reset of this side alone it may stay set
+  // until the next edge, while nothing reads or writes the buffer.
+  if (WR_ACTIVE_AHEAD) begin : g_wr_active
+    logic active_q;
+
+    always_ff @(posedge wr_clk or negedge wr_all_rst_n) begin
+      if (!wr_all_rst_n) begin
+        active_q <= 1'b0;
+      end else begin
+        active_q <= wr_active;
+      end
+    end
+
+    assign wr_active_now = active_q;
+  end else begin : g_wr_direct
+    assign wr_active_now = wr_active;
+  end
+
+  if (RD_ACTIVE_AHEAD) begin : g_rd_active
+    logic active_q;
+
+    always_ff @(posedge rd_clk or negedge rd_all_rst_n) begin
+      if (!rd_all_rst_n) begin
+        active_q <= 1'b0;
+      end else begin
+        active_q <= rd_active;
+      end
+    end
+
+    assign rd_active_now = active_q;
+  end else begin : g_rd_direct
+    assign rd_active_now = rd_active;
+  end
+
   // Bring the read pointer to the write side
   // The input is held low while the write side is disabled, so that no
   // pointer from before the peer's clear is seen when the channel comes
@@ -59,11 +102,11 @@ module ax_async_fifo #(
   );
 
   // Flag full straight from the synchronizer
-  assign wr_full = ~wr_active | (wr_gray_q == {~rd_gray_seen[2:1], rd_gray_seen[0]});
+  assign wr_full = ~wr_active_now | (wr_gray_q == {~rd_gray_seen[2:1], rd_gray_seen[0]});
   assign write = wr_en & ~wr_full;
 
   // Flag empty as the write side sees it, once every entry has been read
-  assign wr_empty = ~wr_active | (wr_gray_q == rd_gray_seen);
+  assign wr_empty = ~wr_active_now | (wr_gray_q == rd_gray_seen);
 
   // Advance the write pointer
   always_ff @(posedge wr_clk or negedge wr_all_rst_n) begin
@@ -122,7 +165,7 @@ module ax_async_fifo #(
   );
 
   // Flag empty from the synchronizer
-  assign rd_empty = ~rd_active | (rd_gray_q == wr_gray_seen);
+  assign rd_empty = ~rd_active_now | (rd_gray_q == wr_gray_seen);
   assign read = rd_en & ~rd_empty;
   assign rd_data = word[rd_binary[1:0]];
 

@@ -44,7 +44,10 @@ module ax_cm_blockage
   logic [PHYS-1:0] snap_candidate;
   logic [PHYS-1:0] snap_partial;
   logic snap_fresh;
-  logic dirty;
+  logic [PHYS-1:0] nodes;
+  logic [PHYS-1:0] moved;
+  logic [PHYS-1:0] moved_now;
+  logic stale;
   logic changed;
   logic [PHYS-1:0] held;
   logic [PHYS-1:0] build_bits;
@@ -54,9 +57,13 @@ module ax_cm_blockage
   logic [PHYS-1:0] closure_bits;
   logic [PHYS-1:0] diagonal;
 
-  // Mark phys held by partial pathways, at either end
+  // Mark held phys
+  // A phy is held by a partial pathway at either end or by its own waiting
+  // request. Two requests that wait for each other's phy hold no partial
+  // pathway, so without their own phys as holders they would never become
+  // candidates.
   always_comb begin
-    held = partial;
+    held = partial | waiting;
     for (int s = 0; s < PHYS; s++) begin
       if (partial[s]) begin
         held = held | path[s];
@@ -64,7 +71,7 @@ module ax_cm_blockage
     end
   end
 
-  // Check one waiting request per cycle for a port held by partial pathways
+  // Check one waiting request per cycle for a port whose phys are all held
   always_comb begin
     check_eligible = dest_mask[check_row] & link_ready & (link_rate | {PHYS{!rate_3g[check_row]}});
     check_all_held = |check_eligible && &(~check_eligible | held);
@@ -124,7 +131,7 @@ module ax_cm_blockage
     for (int b = 0; b < PHYS; b++) begin
       holds_row_port[b] = row_port[b] || |(path[b] & row_port);
     end
-    build_bits = {PHYS{candidate[row]}} & partial & holds_row_port;
+    build_bits = {PHYS{candidate[row]}} & (partial & holds_row_port | waiting & row_port);
     build_bits = build_bits | {PHYS{partial[row]}} & candidate & row_port;
   end
 
@@ -143,11 +150,16 @@ module ax_cm_blockage
     assign diagonal[a] = wait_for[a][a];
   end
 
+  // Find phys of the snapshot that changed state since it was taken
+  // Only these void the search, so that traffic on other phys cannot keep
+  // it from ever finishing.
   assign changed = candidate != snap_candidate || partial != snap_partial;
-  assign search_request = search_state == SEARCH_REQUEST && !dirty && !changed;
-  assign search_clean = !dirty && !changed;
+  assign moved_now = (candidate ^ snap_candidate) | (partial ^ snap_partial);
+  assign stale = |((moved | moved_now) & nodes);
+  assign search_request = search_state == SEARCH_REQUEST && !stale;
+  assign search_clean = !stale;
 
-  // Run the search on a snapshot and drop it when the snapshot moves
+  // Run the search on a snapshot and drop it when a phy in it moves
   always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
     if (!fab_rst_n_sync) begin
       search_state <= SEARCH_IDLE;
@@ -157,12 +169,11 @@ module ax_cm_blockage
       snap_candidate <= '0;
       snap_partial <= '0;
       snap_fresh <= 1'b0;
-      dirty <= 1'b0;
+      nodes <= '0;
+      moved <= '0;
       on_cycle <= '0;
     end else begin
-      if (changed) begin
-        dirty <= 1'b1;
-      end
+      moved <= moved | moved_now;
       case (search_state)
         SEARCH_IDLE: begin
           if (|candidate && (changed || !snap_fresh)) begin
@@ -170,12 +181,14 @@ module ax_cm_blockage
             snap_candidate <= candidate;
             snap_partial <= partial;
             snap_fresh <= 1'b1;
-            dirty <= 1'b0;
+            nodes <= '0;
+            moved <= '0;
             row <= 4'd0;
           end
         end
         SEARCH_BUILD: begin
           wait_for[row] <= build_bits;
+          nodes <= nodes | build_bits | (|build_bits ? PHYS'(1) << row : '0);
           if (row == 4'(PHYS - 1)) begin
             search_state <= SEARCH_CLOSURE;
             row <= 4'd0;
@@ -208,7 +221,7 @@ module ax_cm_blockage
         SEARCH_REQUEST: begin
           if (recovery_start) begin
             search_state <= SEARCH_RECOVERY;
-          end else if (dirty || changed) begin
+          end else if (stale) begin
             search_state <= SEARCH_IDLE;
             snap_fresh <= 1'b0;
           end
@@ -220,7 +233,7 @@ module ax_cm_blockage
           end
         end
       endcase
-      if ((search_state == SEARCH_BUILD || search_state == SEARCH_CLOSURE || search_state == SEARCH_CHECK) && (dirty || changed)) begin
+      if ((search_state == SEARCH_BUILD || search_state == SEARCH_CLOSURE || search_state == SEARCH_CHECK) && stale) begin
         search_state <= SEARCH_IDLE;
         snap_fresh <= 1'b0;
       end

@@ -24,6 +24,7 @@ module ax_conn_manager
   input  logic [PHYS-1:0] head_valid,
   input  logic [PHYS-1:0] egress_empty,
   output logic [PHYS-1:0] ingress_flush,
+  output logic [PHYS-1:0] ingress_hold,
   output logic [PHYS-1:0] partner_valid,
   output logic [PHYS-1:0][3:0] partner,
   output logic [PHYS-1:0] pace,
@@ -72,6 +73,9 @@ module ax_conn_manager
   logic [PHYS-1:0] close_source;
   logic [PHYS-1:0] close_destination;
   logic [PHYS-1:0] drain_seen;
+  logic [PHYS-1:0] drained_q;
+  logic [PHYS-1:0] egress_drained_q;
+  logic [PHYS-1:0] ending_q;
   logic [PHYS-1:0] granted;
   logic [PHYS-1:0][3:0] end_code;
 
@@ -140,6 +144,7 @@ module ax_conn_manager
   logic [PHYS-1:0] grant_phy;
   logic [PHYS-1:0] recovery_reject;
   logic [PHYS-1:0] collision_lost;
+  logic collision_found;
   logic collision_valid;
   logic [PHYS-1:0] collision_source_onehot;
   logic [PHYS-1:0] collision_phy_onehot;
@@ -149,6 +154,7 @@ module ax_conn_manager
   logic [PHYS-1:0] terminate;
 
   logic [PHYS-1:0] collision_pending;
+  logic [PHYS-1:0] collision_pending_q;
   logic [PHYS-1:0] rotate_mask;
   logic [PHYS-1:0] first_eligible;
   logic [PHYS-1:0] arbitration_target;
@@ -176,14 +182,47 @@ module ax_conn_manager
   logic [PHYS-1:0] on_cycle;
   logic search_clean;
 
-  // Decode events and phy status
+  logic [PHYS-1:0][5:0] quiet_count;
+  logic [PHYS-1:0] quiet;
+  logic [PHYS-1:0] forward_seen;
+  logic [PHYS-1:0] open_delivered;
+
+  // Register the link side's state
+  // The guard's enable arrives from one place for all phys, so the manager
+  // keeps its own copy, one cycle late like the copies in the port units.
+  // Link state and events come from every port unit across the die and
+  // are registered here too, so teardown and arbitration start from local
+  // flops one cycle after the ports report them.
+  logic [PHYS-1:0] link_up_q;
+  logic [PHYS-1:0] link_ready_q;
+  logic [PHYS-1:0] link_rate_q;
+
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      link_up_q <= '0;
+      link_ready_q <= '0;
+      link_rate_q <= '0;
+      event_accept <= '0;
+      event_reject <= '0;
+      event_close <= '0;
+      event_break <= '0;
+    end else begin
+      link_up_q <= link_side_up;
+      link_ready_q <= link_ready;
+      link_rate_q <= link_rate;
+      for (int p = 0; p < PHYS; p++) begin
+        event_accept[p] <= event_valid[p] && !quiet[p] && event_code[p] == EVENT_ACCEPT;
+        event_reject[p] <= event_valid[p] && !quiet[p] && event_code[p] == EVENT_REJECT;
+        event_close[p] <= event_valid[p] && !quiet[p] && event_code[p] == EVENT_CLOSE;
+        event_break[p] <= event_valid[p] && !quiet[p] && event_code[p] == EVENT_BREAK;
+      end
+    end
+  end
+
+  // Decode phy status
   always_comb begin
     for (int p = 0; p < PHYS; p++) begin
-      phy_up[p] = link_side_up[p] && link_ready[p];
-      event_accept[p] = event_valid[p] && event_code[p] == EVENT_ACCEPT;
-      event_reject[p] = event_valid[p] && event_code[p] == EVENT_REJECT;
-      event_close[p] = event_valid[p] && event_code[p] == EVENT_CLOSE;
-      event_break[p] = event_valid[p] && event_code[p] == EVENT_BREAK;
+      phy_up[p] = link_up_q[p] && link_ready_q[p];
       live[p] = state[p] == STATE_PARTIAL || state[p] == STATE_CONNECTED || state[p] == STATE_CLOSING;
       in_path[p] = live[p] || state[p] == STATE_ENDING;
       is_partial[p] = state[p] == STATE_PARTIAL;
@@ -207,14 +246,14 @@ module ax_conn_manager
   // Hold back the lookup of an OPEN received on the outbound phy of a pathway until the collision is settled or the pathway ends.
   always_comb begin
     for (int p = 0; p < PHYS; p++) begin
-      idle[p] = phy_up[p] && state[p] == STATE_IDLE && !req_pending[p] && !ack_wait[p] && !dest_busy[p];
-      lookup_request[p] = state[p] == STATE_LOOKUP && req_pending[p] && !dest_busy[p] && link_side_up[p];
+      idle[p] = phy_up[p] && state[p] == STATE_IDLE && !req_pending[p] && !ack_wait[p] && !dest_busy[p] && !quiet[p];
+      lookup_request[p] = state[p] == STATE_LOOKUP && req_pending[p] && !dest_busy[p] && link_up_q[p];
       pre_arbitration[p] = state[p] == STATE_IDLE && req_pending[p] && !ack_wait[p] && phy_up[p];
       pre_arbitration[p] = pre_arbitration[p] || lookup_request[p] || state[p] == STATE_ROUTE;
       settled[p] = blockers[p] == '0;
       result_here[p] = result_valid && result_phy == 4'(p) && state[p] == STATE_ROUTE;
       result_mask[p] = port_map[p] == result_port;
-      collision_pending[p] = state[p] == STATE_LOOKUP && req_pending[p] && dest_partial[p] && link_side_up[p];
+      collision_pending[p] = state[p] == STATE_LOOKUP && req_pending[p] && dest_partial[p] && link_up_q[p] && open_delivered[p];
     end
   end
 
@@ -228,8 +267,17 @@ module ax_conn_manager
       drained_now[s] = !head_valid[s] && !(|(path[s] & head_valid)) && !forward_busy[s];
       path_break[s] = live[s] && (event_break[s] || |(path[s] & event_break) || !phy_up[s] || |(path[s] & ~phy_up));
       path_reject[s] = is_partial[s] && destination_reject[s] && !path_break[s];
-      path_drained[s] = state[s] == STATE_CLOSING && drain_seen[s] && drained_now[s];
+      path_drained[s] = state[s] == STATE_CLOSING && drain_seen[s] && drained_q[s];
       egress_drained[s] = egress_empty[s] && |(path[s] & egress_empty) && !forward_busy[s];
+    end
+  end
+
+  // Keep the openers of last cycle for the collision check
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      collision_pending_q <= '0;
+    end else begin
+      collision_pending_q <= collision_pending;
     end
   end
 
@@ -241,20 +289,30 @@ module ax_conn_manager
       collision_source_onehot[p] = collision_source == 4'(p);
       collision_phy_onehot[p] = collision_phy == 4'(p);
     end
-    collision_valid = done_collision && |(collision_phy_onehot & collision_pending);
-    collision_valid = collision_valid && |(collision_source_onehot & is_partial & source_of[collision_phy]);
-    collision_valid = collision_valid && !(|(collision_source_onehot & (path_break | destination_reject | destination_accept)));
-    path_backoff = collision_valid && collision_wins ? collision_source_onehot : '0;
+    collision_found = done_collision && |(collision_phy_onehot & collision_pending_q);
+    collision_found = collision_found && |(collision_source_onehot & is_partial & source_of[collision_phy]);
+    collision_found = collision_found && !(|(collision_source_onehot & (destination_reject | destination_accept)));
+    collision_valid = collision_found && !(|(collision_source_onehot & path_break));
+    // Check the opener against its state one cycle back and leave the break
+    // out of the backoff, which keeps both off the path to the crossbar map.
+    // The opener's request ends only with its link side, which also ends the
+    // pathway, and a break stops the pathway and takes the end code anyway.
+    path_backoff = collision_found && collision_wins ? collision_source_onehot : '0;
     collision_lost = collision_valid && !collision_wins ? collision_phy_onehot : '0;
   end
 
   // Stop a pathway, then end it once both egress buffers are empty
   // The responses wait for the egress buffers, so that they reach the link layers after every dword that was delivered.
+  // The drain and egress checks come from the port units across the die and
+  // are used a cycle late. The egress check is taken only from a cycle spent
+  // in ENDING, after the crossbar's last write for the pair has landed.
+  // An accept needs no other stop term, because a reject, a backoff and a
+  // drain never fall in the same cycle as the accept of one pathway.
   always_comb begin
     for (int s = 0; s < PHYS; s++) begin
       path_stop[s] = path_break[s] || path_reject[s] || path_backoff[s] || path_drained[s];
-      path_end[s] = is_ending[s] && egress_drained[s];
-      path_accept[s] = is_partial[s] && destination_accept[s] && !path_stop[s];
+      path_end[s] = is_ending[s] && ending_q[s] && egress_drained_q[s];
+      path_accept[s] = is_partial[s] && destination_accept[s] && !path_break[s];
       path_closing[s] = !path_stop[s] && state[s] != STATE_CLOSING && live[s] && close_source_next[s] && close_destination_next[s];
       routing[s] = live[s] && !path_stop[s];
       if (path_reject[s]) begin
@@ -343,7 +401,7 @@ module ax_conn_manager
         STATE_LOOKUP: begin
           if (!req_pending[p] || collision_lost[p]) begin
             state_next[p] = STATE_IDLE;
-          end else if (lookup_taken[p]) begin
+          end else if (lookup_taken[p] && lookup_request[p]) begin
             state_next[p] = STATE_ROUTE;
           end
         end
@@ -373,7 +431,7 @@ module ax_conn_manager
           end
         end
       endcase
-      if (!link_side_up[p]) begin
+      if (!link_up_q[p]) begin
         state_next[p] = STATE_IDLE;
       end
     end
@@ -385,13 +443,19 @@ module ax_conn_manager
       ack_wait <= '0;
       granted <= '0;
       drain_seen <= '0;
+      drained_q <= '0;
+      egress_drained_q <= '0;
+      ending_q <= '0;
       close_source <= '0;
       close_destination <= '0;
     end else begin
       state <= state_next;
-      ack_wait <= (terminate | ack_wait & req_pending) & link_side_up;
+      ack_wait <= (terminate | ack_wait & req_pending) & link_up_q;
       granted <= grant_commit;
-      drain_seen <= is_closing & drained_now;
+      drain_seen <= is_closing & drained_q;
+      drained_q <= drained_now;
+      egress_drained_q <= egress_drained;
+      ending_q <= is_ending;
       close_source <= close_source_next & ~grant_commit;
       close_destination <= close_destination_next & ~grant_commit;
     end
@@ -475,7 +539,7 @@ module ax_conn_manager
   // Choose waiting requests that have a usable idle phy and no request still ahead
   always_comb begin
     for (int w = 0; w < PHYS; w++) begin
-      has_idle[w] = |(dest_mask[w] & idle_before & (link_rate | {PHYS{!rate_3g[w]}}));
+      has_idle[w] = |(dest_mask[w] & idle_before & (link_rate_q | {PHYS{!rate_3g[w]}}));
       port_unsettled[w] = |(dest_mask[w] & unsettled_before);
     end
   end
@@ -579,7 +643,7 @@ module ax_conn_manager
     for (int p = 0; p < PHYS; p++) begin
       best_onehot[p] = best_phy == 4'(p);
     end
-    winner_usable = dest_mask[best_phy] & link_ready & (link_rate | {PHYS{!rate_3g[best_phy]}});
+    winner_usable = dest_mask[best_phy] & link_ready_q & (link_rate_q | {PHYS{!rate_3g[best_phy]}});
   end
 
   always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
@@ -604,8 +668,8 @@ module ax_conn_manager
     .path(path),
     .dest_mask(dest_mask),
     .rate_3g(rate_3g),
-    .link_ready(link_ready),
-    .link_rate(link_rate),
+    .link_ready(link_ready_q),
+    .link_rate(link_rate_q),
     .search_request(search_request),
     .on_cycle(on_cycle),
     .search_clean(search_clean),
@@ -613,6 +677,64 @@ module ax_conn_manager
     .recovery_done(done_recovery),
     .recovery_reject(|recovery_reject)
   );
+
+  // Count the quiet time after a pathway ends
+  // A link layer that has not yet seen the ending response may still present
+  // dwords and events of the old pathway, so the phy drops them and is not
+  // chosen as a destination meanwhile. A request on the phy ends the quiet
+  // time, because its link layer presents an OPEN only after that response.
+  localparam logic [5:0] QUIET_CYCLES = 6'd32;
+
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      quiet_count <= '0;
+    end else begin
+      for (int p = 0; p < PHYS; p++) begin
+        if (request_start[p] || state[p] == STATE_LOOKUP || state[p] == STATE_ROUTE || state[p] == STATE_WAIT) begin
+          quiet_count[p] <= '0;
+        end else if (path_end[p] || destination_end[p]) begin
+          quiet_count[p] <= QUIET_CYCLES;
+        end else if (quiet[p]) begin
+          quiet_count[p] <= quiet_count[p] - 6'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PHYS; p++) begin
+      quiet[p] = quiet_count[p] != '0;
+    end
+  end
+
+  // Note when a forwarded OPEN has left the destination's egress buffer
+  // ARB_LOST for a collision waits for this, so that it reaches the link
+  // layer after the OPEN that it refers to.
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      forward_seen <= '0;
+      open_delivered <= '0;
+    end else begin
+      for (int p = 0; p < PHYS; p++) begin
+        forward_seen[p] <= (forward_seen[p] || forward_busy[p]) && !grant_commit[p];
+        open_delivered[p] <= |(source_of[p] & is_partial & forward_seen & ~forward_busy) && egress_empty[p];
+      end
+    end
+  end
+
+  // Hold the destination's dwords until the ACCEPT is taken
+  // The response and egress buffers cross with equal latency. Released in
+  // the cycle after the ACCEPT, the first dword enters the source's egress
+  // buffer no earlier than OPEN_ACCEPT enters its response buffer.
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      ingress_hold <= '0;
+    end else begin
+      for (int d = 0; d < PHYS; d++) begin
+        ingress_hold[d] <= |(source_of[d] & is_partial & ~destination_accept);
+      end
+    end
+  end
 
   // Drive the crossbar map, pacing and port strobes
   // The ingress of a phy outside a live pathway is flushed, so that stray dwords never reach a later partner.
@@ -628,7 +750,7 @@ module ax_conn_manager
       for (int p = 0; p < PHYS; p++) begin
         partner_valid[p] <= routing[p] || carrying[p];
         partner[p] <= encode(in_path[p] ? path[p] : source_of[p]);
-        pace[p] <= link_rate[p] && (in_path[p] && !rate_3g[p] || |(source_of[p] & ~rate_3g));
+        pace[p] <= link_rate_q[p] && (in_path[p] && !rate_3g[p] || |(source_of[p] & ~rate_3g));
         forward_start[p] <= granted[p] && routing[p];
         ingress_flush[p] <= !(routing[p] || carrying[p]);
         req_ack[p] <= terminate[p];
@@ -650,7 +772,7 @@ module ax_conn_manager
       resp_code <= '0;
     end else begin
       for (int p = 0; p < PHYS; p++) begin
-        resp_write[p] <= link_side_up[p] && (destination_end[p] || source_valid[p]);
+        resp_write[p] <= link_up_q[p] && (destination_end[p] || source_valid[p]);
         resp_code[p] <= destination_end[p] ? RESP_CLOSED : source_code[p];
       end
     end

@@ -86,7 +86,7 @@ module ax_port
       rx_valid_q <= rx_valid;
       rx_open_q <= rx_open;
       rx_event_q <= rx_event;
-      event_delay_q <= rx_event_q;
+      event_delay_q <= (rx_event_q == EVENT_ACCEPT) ? EVENT_NONE : rx_event_q;
       bcast_in_valid_q <= bcast_in_valid;
       bcast_in_type_q <= bcast_in_type;
     end
@@ -106,9 +106,36 @@ module ax_port
     end
   end
 
+  logic       fab_enable_q;
+  logic       fab_clear_q;
+
+  // Take a local copy of the guard's fabric enable and clear
+  // One guard serves all twelve ports, so its outputs would otherwise feed
+  // deep logic across the die in the same cycle. The guard is a handshake
+  // between asynchronous clocks, so one more fabric cycle only moves the
+  // moment the channel opens or closes on this side. The peer clears or
+  // reuses nothing before it has seen the echo, which takes at least two
+  // of its own cycles. The clear resets with the exported registers only.
+  always_ff @(posedge clk_fab or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      fab_enable_q <= 1'b0;
+    end else begin
+      fab_enable_q <= fab_enable;
+    end
+  end
+
+  always_ff @(posedge clk_fab or negedge fab_all_rst_n) begin
+    if (!fab_all_rst_n) begin
+      fab_clear_q <= 1'b1;
+    end else begin
+      fab_clear_q <= fab_clear;
+    end
+  end
+
   logic [2:0] link_settle_q;
   logic       link_active;
-  logic [2:0] fab_settle_q;
+  logic [1:0] fab_settle_q;
+  logic       fab_active_next;
   logic       fab_active;
 
   // Act on the channels three cycles after they are enabled
@@ -123,16 +150,22 @@ module ax_port
     end
   end
 
+  assign link_active = link_enable & link_settle_q[2];
+
+  // Register the fabric side's active flag
+  // The ingress and egress buffers keep their own copies, which they take
+  // from the flag's next value.
+  assign fab_active_next = fab_enable & fab_enable_q & fab_settle_q[1];
+
   always_ff @(posedge clk_fab or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
       fab_settle_q <= '0;
+      fab_active <= 1'b0;
     end else begin
-      fab_settle_q <= {fab_settle_q[1:0], 1'b1} & {3{fab_enable}};
+      fab_settle_q <= {fab_settle_q[0], 1'b1} & {2{fab_enable_q}};
+      fab_active <= fab_active_next;
     end
   end
-
-  assign link_active = link_enable & link_settle_q[2];
-  assign fab_active = fab_enable & fab_settle_q[2];
 
   logic link_accept;
   logic rx_open_dword;
@@ -229,7 +262,7 @@ module ax_port
   ax_sync u_request_sync (
     .clk   (clk_fab),
     .rst_n (fab_rst_n),
-    .d     (request_toggle_q & fab_enable),
+    .d     (request_toggle_q & fab_enable_q),
     .q     (request_toggle_seen)
   );
 
@@ -239,7 +272,7 @@ module ax_port
   always_ff @(posedge clk_fab or negedge fab_all_rst_n) begin
     if (!fab_all_rst_n) begin
       ack_toggle_q <= 1'b0;
-    end else if (fab_clear) begin
+    end else if (fab_clear_q) begin
       ack_toggle_q <= 1'b0;
     end else if (req_ack & req_pending) begin
       ack_toggle_q <= ~ack_toggle_q;
@@ -253,7 +286,7 @@ module ax_port
   logic        flushing;
 
   // Buffer rx dwords towards the fabric
-  ax_async_fifo #(.WIDTH(33)) u_ingress (
+  ax_async_fifo #(.WIDTH(33), .RD_ACTIVE_AHEAD(1'b1)) u_ingress (
     .test_mode    (test_mode),
     .wr_clk       (clk_link),
     .wr_rst_n     (link_rst_n),
@@ -268,9 +301,9 @@ module ax_port
     .rd_clk       (clk_fab),
     .rd_rst_n     (fab_rst_n),
     .rd_all_rst_n (fab_all_rst_n),
-    .rd_enable    (fab_enable),
-    .rd_active    (fab_active),
-    .rd_clear     (fab_clear),
+    .rd_enable    (fab_enable_q),
+    .rd_active    (fab_active_next),
+    .rd_clear     (fab_clear_q),
     .rd_en        (ingress_read),
     .rd_empty     (ingress_empty),
     .rd_data      (ingress_data)
@@ -342,14 +375,14 @@ module ax_port
   // The crossbar writes the entry directly and egress_full comes straight
   // from the synchronized read pointer. A register added on either path
   // lengthens the slot loop past four link cycles and loses throughput.
-  ax_async_fifo #(.WIDTH(34)) u_egress (
+  ax_async_fifo #(.WIDTH(34), .WR_ACTIVE_AHEAD(1'b1)) u_egress (
     .test_mode    (test_mode),
     .wr_clk       (clk_fab),
     .wr_rst_n     (fab_rst_n),
     .wr_all_rst_n (fab_all_rst_n),
-    .wr_enable    (fab_enable),
-    .wr_active    (fab_active),
-    .wr_clear     (fab_clear),
+    .wr_enable    (fab_enable_q),
+    .wr_active    (fab_active_next),
+    .wr_clear     (fab_clear_q),
     .wr_en        (egress_write),
     .wr_data      (egress_data),
     .wr_full      (egress_full),
@@ -369,7 +402,7 @@ module ax_port
   always_ff @(posedge clk_fab or negedge fab_all_rst_n) begin
     if (!fab_all_rst_n) begin
       pace_q <= 1'b0;
-    end else if (fab_clear) begin
+    end else if (fab_clear_q) begin
       pace_q <= 1'b0;
     end else begin
       pace_q <= pace;
@@ -403,13 +436,18 @@ module ax_port
   assign tx_valid = tx_valid_q;
   assign tx_open = tx_open_q;
 
+  logic [2:0] event_word;
   logic event_write;
   logic event_empty;
 
   // Write events one cycle after the dwords they follow, because the
   // event and ingress pointers pass separate synchronizers and may resolve
-  // one fabric cycle apart.
-  assign event_write = link_accept & (event_delay_q != EVENT_NONE) & (event_delay_q <= EVENT_BREAK);
+  // one fabric cycle apart. ACCEPT is written at once instead, so that it
+  // leads the dwords presented after it by a link cycle and OPEN_ACCEPT
+  // can reach the source first. A link layer gives no other event in the
+  // cycle before an ACCEPT.
+  assign event_word = (rx_event_q == EVENT_ACCEPT) ? rx_event_q : event_delay_q;
+  assign event_write = link_accept & (event_word != EVENT_NONE) & (event_word <= EVENT_BREAK);
 
   ax_async_fifo #(.WIDTH(3), .GATED(1'b0)) u_event (
     .test_mode    (test_mode),
@@ -420,15 +458,15 @@ module ax_port
     .wr_active    (link_active),
     .wr_clear     (link_clear),
     .wr_en        (event_write),
-    .wr_data      (event_delay_q),
+    .wr_data      (event_word),
     .wr_full      (),
     .wr_empty     (),
     .rd_clk       (clk_fab),
     .rd_rst_n     (fab_rst_n),
     .rd_all_rst_n (fab_all_rst_n),
-    .rd_enable    (fab_enable),
+    .rd_enable    (fab_enable_q),
     .rd_active    (fab_active),
-    .rd_clear     (fab_clear),
+    .rd_clear     (fab_clear_q),
     .rd_en        (1'b1),
     .rd_empty     (event_empty),
     .rd_data      (event_code)
@@ -452,9 +490,9 @@ module ax_port
     .wr_clk       (clk_fab),
     .wr_rst_n     (fab_rst_n),
     .wr_all_rst_n (fab_all_rst_n),
-    .wr_enable    (fab_enable),
+    .wr_enable    (fab_enable_q),
     .wr_active    (fab_active),
-    .wr_clear     (fab_clear),
+    .wr_clear     (fab_clear_q),
     .wr_en        (resp_write),
     .wr_data      (resp_code),
     .wr_full      (),
@@ -542,7 +580,7 @@ module ax_port
   ax_sync #(.WIDTH(2)) u_link_state_sync (
     .clk   (clk_fab),
     .rst_n (fab_rst_n),
-    .d     ({link_ready_q, link_rate_q} & {2{fab_enable}}),
+    .d     ({link_ready_q, link_rate_q} & {2{fab_enable_q}}),
     .q     ({link_ready_seen, link_rate_seen})
   );
 
@@ -567,9 +605,9 @@ module ax_port
     .rd_clk       (clk_fab),
     .rd_rst_n     (fab_rst_n),
     .rd_all_rst_n (fab_all_rst_n),
-    .rd_enable    (fab_enable),
+    .rd_enable    (fab_enable_q),
     .rd_active    (fab_active),
-    .rd_clear     (fab_clear),
+    .rd_clear     (fab_clear_q),
     .rd_en        (1'b1),
     .rd_empty     (bcast_in_empty),
     .rd_data      (bcast_type)
@@ -589,9 +627,9 @@ module ax_port
     .wr_clk       (clk_fab),
     .wr_rst_n     (fab_rst_n),
     .wr_all_rst_n (fab_all_rst_n),
-    .wr_enable    (fab_enable),
+    .wr_enable    (fab_enable_q),
     .wr_active    (fab_active),
-    .wr_clear     (fab_clear),
+    .wr_clear     (fab_clear_q),
     .wr_en        (bcast_send),
     .wr_data      (bcast_send_type),
     .wr_full      (bcast_out_full),

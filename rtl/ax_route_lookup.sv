@@ -61,8 +61,24 @@ module ax_route_lookup
   logic        e_rate_valid_q;
   logic        e_rate_3g_q;
 
-  // Take the lowest pending phy unless a table write claims the slot
-  assign request_first = lookup_request & ~(lookup_request - 12'd1);
+  logic [11:0] request_open;
+
+  // Pick the lowest pending phy a cycle ahead
+  // The requests come from the manager's state, and the pick fans out to
+  // the 64-bit address mux, so the pick is registered. A phy taken in this
+  // cycle is left out, and a write that claims the slot keeps the pick for
+  // the next cycle. A pick whose request has ended in the meantime gives a
+  // lookup that nobody waits for.
+  assign request_open = lookup_request & ~lookup_taken;
+
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      request_first <= '0;
+    end else begin
+      request_first <= request_open & ~(request_open - 12'd1);
+    end
+  end
+
   assign lookup_taken = table_write_valid ? 12'd0 : request_first;
 
   logic [11:0][63:0] body_address;
@@ -95,7 +111,7 @@ module ax_route_lookup
       e_rate_valid_q <= 1'b0;
       e_rate_3g_q <= 1'b0;
     end else begin
-      e_lookup_q <= ~table_write_valid & (|lookup_request);
+      e_lookup_q <= ~table_write_valid & (|request_first);
       e_write_q <= table_write_valid;
       if (table_write_valid) begin
         e_word_q <= table_write_data;
