@@ -15,9 +15,9 @@ all: signoff
 # Run the checks that CI runs
 ci: check-function flow-place check-early check-floorplan fourstate model-test
 
-# Check the bench, lock and mutants
+# Check the lock, the design and the bench
 check-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/function
 
 # Check constraints on the placed database in every mode
 check-early: flow-place

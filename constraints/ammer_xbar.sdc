@@ -71,8 +71,15 @@ foreach switch {u_fab_switch u_link_switch} {
     if {$source ne $fabric_clock} {
       set_case_analysis 0 [get_pins $switch.u_merge/$input]
       if {!$flow && $mode ne "shift"} {
-        set enable [get_nets -of_objects [get_pins $switch.$gate.u_cell/GATE]]
-        set_case_analysis 0 [get_pins -of_objects $enable -filter "direction == output"]
+        # Walk back from the gate through the buffers that placement added,
+        # so that the constant stands on the enable register itself
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $switch.$gate.u_cell/GATE]] \
+          -filter "direction == output"]
+        while {[string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+          set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+          set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+        }
+        set_case_analysis 0 $driver
       }
     }
   }
@@ -89,9 +96,14 @@ if {!$flow} {
 # Forward the link clock
 # The link tree's root leaves on link_clk_out, tck included in shift. The
 # generated clock stands on the output pin, so that the link layers can count
-# from the clock that they receive.
-create_generated_clock -name link_clk_out -source [get_ports $link_clock] \
-  -master_clock $link_clock -divide_by 1 [get_ports link_clk_out]
+# from the clock that they receive. The flow creates it only once the tree is
+# built, because the tree builder stops (CTS-0114) on generated clocks at the
+# output of a clock mux, and link_a and tck both reach this port.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {!$flow || $tree_built} {
+  create_generated_clock -name link_clk_out -source [get_ports $link_clock] \
+    -master_clock $link_clock -divide_by 1 [get_ports link_clk_out]
+}
 
 # Derate for on-chip variation
 set_timing_derate -early 0.95
@@ -138,7 +150,9 @@ if {$mode ne "shift"} {
   set_output_delay {*}$outside -min 0.0 $link_outputs
 
   # Time the APB interface
-  set apb_inputs [get_ports -filter "direction == input" apb_*]
+  # apb_rst_n matches the pattern too, but it is asynchronous and bounded
+  # below like the other resets, so it takes no budget.
+  set apb_inputs [get_ports -filter "direction == input && name != apb_rst_n" apb_*]
   set apb_outputs [get_ports -filter "direction == output" apb_*]
   set outside [at_mean_arrival pclk]
   set_input_delay {*}$outside -max 9.0 $apb_inputs
@@ -173,10 +187,16 @@ if {$mode ne "shift"} {
   }
 
   # Time test_mode on tck in the flow
+  # test_mode also selects the source of the link tree, so it reaches
+  # link_clk_out through the select of u_link_test_mux. An output port is
+  # constrained only by an output delay, never by a clock defined on it, so
+  # link_clk_out takes the shift budget on tck like the other test ports.
   if {$flow} {
     set outside [at_mean_arrival tck]
     set_input_delay {*}$outside -max 10.0 [get_ports test_mode]
     set_input_delay {*}$outside -min 0.0 [get_ports test_mode]
+    set_output_delay {*}$outside -max 10.0 [get_ports link_clk_out]
+    set_output_delay {*}$outside -min 0.0 [get_ports link_clk_out]
   }
 
 } else {

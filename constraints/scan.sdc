@@ -32,13 +32,23 @@ if {$flow || $mode eq "shift"} {
 # reaches its register. A port that meets no register is not stitched yet,
 # and one whose register runs on a stopped clock needs no delay.
 if {$mode ne "shift"} {
+  # Judge the chain's clock among the func3g clocks only in the flow.
+  # all_registers -clock follows a clock through the switch's merge gate
+  # whatever the case analysis holds there, so with every clock created
+  # each link register is also listed under link_b and each fabric register
+  # under fab_b. The flow times the chains in func3g, so only its clocks
+  # can own a chain.
+  set functional {fab_a link_a pclk fab_b link_b}
+  if {$flow} {
+    set functional {fab_a link_a pclk}
+  }
   set registers {}
   foreach register [all_registers -cells] {
     dict set registers [get_full_name $register] {}
   }
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    if {$name ne "tck" && ![$clock is_generated]} {
+    if {$name in $functional} {
       foreach register [all_registers -cells -clock $clock] {
         dict lappend registers [get_full_name $register] $name
       }

@@ -39,7 +39,8 @@ to ``tck``, and ``test_mode`` opens every clock gate through its test enable.
 The forwarded clock ``link_clk_out`` is the root of the link tree, taken
 after ``u_link_test_mux``. It is a generated clock (divide by 1) on the
 output port in every mode, with the selected link clock as its master, and
-``tck`` in shift.
+``tck`` in shift. The flow creates it only once the clock tree is built
+(see `Constraints in the flow`_).
 
 Clocks
 ------
@@ -189,7 +190,8 @@ path, no false path inside one clock and no disabled arc is used.
        latch, and would infer a clock gating check on that input with nothing
        launching it.
    * - Enable register of the unselected source at 0 (the register that
-       drives that clock gate's ``GATE`` pin)
+       drives that clock gate's ``GATE`` pin, found through any buffers
+       that placement put between them)
      - func3g, func1g5
      - It stays 0 between rate changes. The selected side samples it, and
        without the constant its first synchronizer stage would have no
@@ -235,6 +237,19 @@ The flow reads ``flow/flow.sdc``, which sources both files with no
   because they meet only behind the test clock muxes and never run together.
   The crossing bounds are set between every pair of the five functional
   clocks.
+- ``scan.sdc`` decides the clock of a chain among ``fab_a``, ``link_a`` and
+  ``pclk`` only. ``all_registers -clock`` follows a clock through a switch's
+  merge gate whatever the case analysis holds there, so with every clock
+  created it lists each link register under ``link_b`` too, and each fabric
+  register under ``fab_b``.
+- ``test_mode`` reaches ``link_clk_out`` through the select of
+  ``u_link_test_mux``, so the port takes the shift budget on ``tck``
+  (10 ns). OpenSTA counts an output as constrained only with an output
+  delay, and a clock defined on the port checks nothing.
+- The generated clock on ``link_clk_out`` is created only after the tree is
+  built. A clock source on the port ends the path from ``test_mode``, so
+  with the generated clock in place the port's budget matched no path and
+  the placement check found the port unconstrained.
 
 The flow sources ``flow/flow.sdc`` again after the clock tree
 (``POST_CTS_TCL``, with ``::clock_tree_built`` set), so that the port budgets
@@ -290,9 +305,12 @@ VSS     core left + 12.6 + 50.4 n      core bottom + 113.4 + 151.2 m
 The x positions are the centres of the TopMetal1 stripes that
 ``flow/pdn.tcl`` draws (pitch 50.4 um, 3.2 um wide, VSS first at 12.6 um).
 The configuration lists the points for the current core of
-2398.08 x 1844.64 um (47 VDD and 48 VSS stripes, 12 rows each, 1,140 points).
-When the outline changes, the list must be rewritten with the rule above,
-or the drop check stops on a point that lies on no wire.
+2290.08 x 1761.48 um (45 VDD stripes on 12 straps and 46 VSS stripes on 11
+straps, 1,046 points). When the outline changes, you rewrite the list with
+``python3 scripts/feed_points.py --odb DATABASE --config
+signoff/ammer_xbar.toml``, which reads the stripes from the database and
+applies the rule above. A stale list stops the drop check on a point that
+lies on no wire.
 
 What is not checked here
 ------------------------

@@ -54,26 +54,40 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/hooks/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/io_placement.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/global_place.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/supply_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/global_place_end.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/hooks/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/supply_connect.tcl
 export SCAN_CHAINS = 16
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
+# Leaves of 8 sinks meet the Liberty fanout limit. Buffers every 400 um gave
+# the lowest insertion with trunks estimated on Metal4 (100 um: 3.1 to
+# 4.5 ns on the fabric tree, 400 um: 2.6 to 3.1 ns).
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 400
+export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
+
+# Timing repair
+# Repair works on the worst tenth of the failing endpoints, because with
+# paths several nanoseconds short it otherwise runs for hours for little.
+export TNS_END_PERCENT = 10
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/hooks/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl
+# Let global routing finish with overflow, so that the congestion report
+# can be judged, and stop the flow on overflow before detailed routing
+# (check-overflow in flow.mk)
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -20,7 +20,7 @@ ASPECT = 1.3
 MARGIN = 20.0
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
-SPINE = 60.0
+SPINE = 100.0
 CHANNEL = 100.0
 MACRO_HALO = 4.0
 PIN_PITCH = 2.0
@@ -162,6 +162,10 @@ def main():
     for pair in range(rows // 2):
         top = core[3] - pair * (2 * macro_height + CHANNEL) - macro_height
         channels.append([core[0], round(top - CHANNEL, 3), block[2], round(top, 3)])
+    spines = []
+    for column in range(1, columns):
+        x = core[0] + column * macro_width + (column - 1) * args.spine
+        spines.append([round(x, 3), block[1], round(x + args.spine, 3), core[3]])
     print(f"floorplan: macro block {block_width:.2f} x {block_height:.2f} um, {len(channels)} pin channels")
 
     # Give each phy a slot on its edge
@@ -213,7 +217,7 @@ def main():
         "utilization": round(utilization, 4), "cell_area_um2": round(cell_area, 1),
         "macro_area_um2": round(macro_area, 1), "cells": cells, "flops": flops,
         "macro": {"name": SRAM, "width": macro_width, "height": macro_height, "halo": MACRO_HALO},
-        "macro_slots": slots, "macro_block": block, "pin_channels": channels, "pins": pins,
+        "macro_slots": slots, "macro_block": block, "pin_channels": channels, "spines": spines, "pins": pins,
     }
     os.makedirs(args.output, exist_ok=True)
     with open(os.path.join(args.output, "floorplan.json"), "w") as handle:
@@ -228,6 +232,12 @@ def main():
     with open(os.path.join(args.output, "floorplan.tcl"), "w") as handle:
         handle.write(f"set ::floorplan_macro_master {SRAM}\n")
         handle.write(f"set ::floorplan_macro_halo {MACRO_HALO:g}\n")
+        handle.write(f"set ::floorplan_macro_block {{{' '.join(f'{v:g}' for v in block)}}}\n")
+        for name, boxes in (("pin_channels", channels), ("spines", spines)):
+            handle.write(f"set ::floorplan_{name} {{\n")
+            for box in boxes:
+                handle.write(f"  {{{' '.join(f'{v:g}' for v in box)}}}\n")
+            handle.write("}\n")
         handle.write("set ::floorplan_macro_slots {\n")
         for slot in slots:
             handle.write(f"  {{{slot['x']:g} {slot['y']:g} {slot['orientation']}}}\n")

@@ -4,7 +4,7 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 FLOW_VARIANT ?= base
 
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ammer_xbar/$(FLOW_VARIANT)
@@ -22,7 +22,8 @@ FLOW_VARS = DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
   $(if $(SDC_FILE),SDC_FILE=$(SDC_FILE))
 ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) $(FLOW_VARS)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-final check-place check-floorplan flow-image flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-eco check-place \
+  check-floorplan check-clocks check-overflow flow-image flow-clean
 
 flow-synth: $(FLOW_RESULTS)/1_synth.odb
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -58,7 +59,8 @@ $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW
 $(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_HOOKS)/io_placement.tcl
 	$(ORFS) do-3_2_place_iop
 
-$(PLACED_ODB): $(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_HOOKS)/supply_connect.tcl
+$(PLACED_ODB): $(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_HOOKS)/global_place.tcl \
+    $(FLOW_HOOKS)/global_place_end.tcl
 	$(ORFS) do-3_3_place_gp
 
 # Constraints, grid and macros on the placed design
@@ -70,12 +72,58 @@ check-place: $(PLACED_ODB)
 check-floorplan: $(PLACED_ODB)
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --odb $(PLACED_ODB) --config $(FLOW_DIR)/config.mk
 
-# Remaining stages to the final database
-flow-final: flow-place
+# Resizing and detailed placement
+$(FLOW_RESULTS)/3_place.odb: $(PLACED_ODB)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(ORFS) cts
-	$(ORFS) route
+
+# Constraints for the later stages, written again when they change
+# The stock flow carries the copy that the floorplan stage wrote, so a
+# constraint changed after the floorplan would never reach the tree or the
+# router.
+$(FLOW_RESULTS)/3_place.sdc: $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/constraints/ammer_xbar.sdc \
+    $(FLOW_ROOT)/constraints/scan.sdc
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/write_sdc.tcl RUN_LOG_NAME_STEM=3_place_sdc
+
+# Clock tree, tree balance and timing repair
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.sdc $(FLOW_HOOKS)/pre_cts.tcl $(FLOW_HOOKS)/post_cts.tcl
+	$(ORFS) do-4_1_cts do-4_cts
+
+# Global routing, repair and antennas
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_HOOKS)/global_route.tcl
+	$(ORFS) do-5_1_grt
+
+# Stop before detailed routing while any global routing edge overflows
+check-overflow: $(FLOW_RESULTS)/5_1_grt.odb
+	@grep -E "^Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ / +[0-9]+ / +[0-9]+" $(FLOW_LOGS)/5_1_grt.log
+	@! grep -qE "^Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ / +[0-9]+ / +[1-9]" $(FLOW_LOGS)/5_1_grt.log
+
+# Detailed routing and fill cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb | check-overflow
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final reports and GDS
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) finish
+
+# Timing ECO on the routed database, in a variant of its own
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ammer_xbar/eco
+ORFS_ECO = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=$(FLOW_THREADS)
+flow-eco: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/floorplan/eco
+	cp $(FLOW_PLAN)/floorplan.* $(FLOW_WORK)/floorplan/eco/
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS_ECO) do-6_report do-gds
+
+flow-cts: $(FLOW_RESULTS)/4_cts.odb
+flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+flow-route: $(FLOW_RESULTS)/5_route.odb
+flow-final: $(FLOW_RESULTS)/6_final.gds
+
+# Clock tree figures against the specification's targets
+check-clocks: $(FLOW_RESULTS)/4_cts.odb
+	python3 $(FLOW_ROOT)/scripts/clock_tree_figures.py --odb $(FLOW_RESULTS)/4_cts.odb
 
 # Picture of the placed design
 flow-image: $(PLACED_ODB)

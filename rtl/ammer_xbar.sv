@@ -581,6 +581,7 @@ module ammer_xbar
   logic [PHYS-1:0]         event_valid;
   logic [PHYS-1:0][2:0]    event_code;
   logic [PHYS-1:0]         head_valid;
+  logic [PHYS-1:0]         head_valid_q;
   logic [PHYS-1:0][33:0]   head_data;
   logic [PHYS-1:0]         head_read;
   logic [PHYS-1:0]         forward_start;
@@ -638,6 +639,7 @@ module ammer_xbar
       .event_valid      (event_valid[phy]),
       .event_code       (event_code[phy]),
       .head_valid       (head_valid[phy]),
+      .head_valid_q     (head_valid_q[phy]),
       .head_data        (head_data[phy]),
       .head_read        (head_read[phy]),
       .forward_start    (forward_start[phy]),
@@ -762,7 +764,7 @@ module ammer_xbar
     .forward_start  (forward_start),
     .forward_awt    (forward_awt),
     .forward_busy   (forward_busy),
-    .head_valid     (head_valid),
+    .head_valid     (head_valid_q),
     .egress_empty   (egress_empty),
     .ingress_flush  (ingress_flush),
     .ingress_hold   (ingress_hold),

@@ -4,7 +4,8 @@ module ax_async_fifo #(
   parameter int WIDTH = 33,
   parameter bit GATED = 1'b1,
   parameter bit WR_ACTIVE_AHEAD = 1'b0,
-  parameter bit RD_ACTIVE_AHEAD = 1'b0
+  parameter bit RD_ACTIVE_AHEAD = 1'b0,
+  parameter bit RD_ONEHOT = 1'b0
 ) (
   input  logic             test_mode,
 
@@ -167,7 +168,37 @@ module ax_async_fifo #(
   // Flag empty from the synchronizer
   assign rd_empty = ~rd_active_now | (rd_gray_q == wr_gray_seen);
   assign read = rd_en & ~rd_empty;
-  assign rd_data = word[rd_binary[1:0]];
+
+  // Select the entry to read
+  // A one-hot copy of the read pointer drives the data mux directly when
+  // the data goes on to the crossbar, instead of a decode of the Gray
+  // pointer that fans out to every bit. Entry 0 is the one with no bit
+  // set, which keeps every bit a flop that resets low.
+  if (RD_ONEHOT) begin : g_rd_onehot
+    logic [3:1] select_q;
+    logic [3:0] select;
+
+    always_ff @(posedge rd_clk or negedge rd_all_rst_n) begin
+      if (!rd_all_rst_n) begin
+        select_q <= '0;
+      end else if (rd_clear) begin
+        select_q <= '0;
+      end else if (read) begin
+        select_q <= {select_q[2:1], ~|select_q};
+      end
+    end
+
+    assign select = {select_q, ~|select_q};
+
+    always_comb begin
+      rd_data = '0;
+      for (int entry = 0; entry < 4; entry++) begin
+        rd_data = rd_data | ({WIDTH{select[entry]}} & word[entry]);
+      end
+    end
+  end else begin : g_rd_binary
+    assign rd_data = word[rd_binary[1:0]];
+  end
 
   // Advance the read pointer
   always_ff @(posedge rd_clk or negedge rd_all_rst_n) begin

@@ -38,7 +38,9 @@ module ax_cm_blockage
   logic [PHYS-1:0] candidate;
 
   logic [2:0] search_state;
-  logic [3:0] row;
+  logic [PHYS-1:0] row;
+  logic row_candidate;
+  logic row_partial;
   logic [1:0] pass;
   logic [PHYS-1:0][PHYS-1:0] wait_for;
   logic [PHYS-1:0] snap_candidate;
@@ -116,28 +118,55 @@ module ax_cm_blockage
     end
   end
 
+  // Copy the timeout beside the counters
+  // The register is written over APB at the far end of the die, and the
+  // compare feeds the search and the reject in the same cycle.
+  logic [3:0] ppt_limit_q;
+
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      ppt_limit_q <= 4'd7;
+    end else begin
+      ppt_limit_q <= ppt_us;
+    end
+  end
+
   // Wait one tick past the timeout, because the first tick can come at once
   always_comb begin
     for (int p = 0; p < PHYS; p++) begin
-      expired[p] = ppt_count[p] > {1'b0, ppt_us};
+      expired[p] = ppt_count[p] > {1'b0, ppt_limit_q};
     end
   end
 
   assign candidate = waiting & all_held & expired;
 
   // Build one row of the wait-for matrix
+  // The row is kept one-hot, because it selects from every row of the
+  // matrix in each cycle of the search.
   always_comb begin
-    row_port = dest_mask[row];
+    row_port = '0;
+    for (int r = 0; r < PHYS; r++) begin
+      if (row[r]) begin
+        row_port = row_port | dest_mask[r];
+      end
+    end
+    row_candidate = |(row & candidate);
+    row_partial = |(row & partial);
     for (int b = 0; b < PHYS; b++) begin
       holds_row_port[b] = row_port[b] || |(path[b] & row_port);
     end
-    build_bits = {PHYS{candidate[row]}} & (partial & holds_row_port | waiting & row_port);
-    build_bits = build_bits | {PHYS{partial[row]}} & candidate & row_port;
+    build_bits = {PHYS{row_candidate}} & (partial & holds_row_port | waiting & row_port);
+    build_bits = build_bits | {PHYS{row_partial}} & candidate & row_port;
   end
 
   // Extend one row by every row that it reaches
   always_comb begin
-    row_bits = wait_for[row];
+    row_bits = '0;
+    for (int r = 0; r < PHYS; r++) begin
+      if (row[r]) begin
+        row_bits = row_bits | wait_for[r];
+      end
+    end
     closure_bits = row_bits;
     for (int b = 0; b < PHYS; b++) begin
       if (row_bits[b]) begin
@@ -163,7 +192,7 @@ module ax_cm_blockage
   always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
     if (!fab_rst_n_sync) begin
       search_state <= SEARCH_IDLE;
-      row <= 4'd0;
+      row <= PHYS'(1);
       pass <= 2'd0;
       wait_for <= '0;
       snap_candidate <= '0;
@@ -183,31 +212,39 @@ module ax_cm_blockage
             snap_fresh <= 1'b1;
             nodes <= '0;
             moved <= '0;
-            row <= 4'd0;
+            row <= PHYS'(1);
           end
         end
         SEARCH_BUILD: begin
-          wait_for[row] <= build_bits;
-          nodes <= nodes | build_bits | (|build_bits ? PHYS'(1) << row : '0);
-          if (row == 4'(PHYS - 1)) begin
+          for (int r = 0; r < PHYS; r++) begin
+            if (row[r]) begin
+              wait_for[r] <= build_bits;
+            end
+          end
+          nodes <= nodes | build_bits | (|build_bits ? row : '0);
+          if (row[PHYS-1]) begin
             search_state <= SEARCH_CLOSURE;
-            row <= 4'd0;
+            row <= PHYS'(1);
             pass <= 2'd0;
           end else begin
-            row <= row + 4'd1;
+            row <= row << 1;
           end
         end
         SEARCH_CLOSURE: begin
           // Four in-place passes cover every path of up to 16 steps, and a cycle has at most 12 nodes
-          wait_for[row] <= closure_bits;
-          if (row == 4'(PHYS - 1)) begin
-            row <= 4'd0;
+          for (int r = 0; r < PHYS; r++) begin
+            if (row[r]) begin
+              wait_for[r] <= closure_bits;
+            end
+          end
+          if (row[PHYS-1]) begin
+            row <= PHYS'(1);
             pass <= pass + 2'd1;
             if (pass == 2'd3) begin
               search_state <= SEARCH_CHECK;
             end
           end else begin
-            row <= row + 4'd1;
+            row <= row << 1;
           end
         end
         SEARCH_CHECK: begin

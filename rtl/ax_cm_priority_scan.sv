@@ -10,8 +10,9 @@ module ax_cm_priority_scan
   input  logic start_recovery,
   input  logic start_collision,
   input  logic [PHYS-1:0] start_mask,
-  input  logic [3:0] collision_source,
-  input  logic [3:0] collision_phy,
+  input  logic [PHYS-1:0] start_first,
+  input  logic [PHYS-1:0] collision_source,
+  input  logic [PHYS-1:0] collision_phy,
   input  logic [PHYS-1:0][14:0] awt,
   input  logic [PHYS-1:0][223:0] req_body,
   output logic busy,
@@ -32,10 +33,14 @@ module ax_cm_priority_scan
   logic job_collision;
   logic aborted;
   logic [PHYS-1:0] mask;
+  logic [PHYS-1:0] mask_first;
+  logic [PHYS-1:0] mask_rest;
   logic first_pending;
   logic [1:0] collision_step;
   logic [3:0] source_phy;
   logic [3:0] opener_phy;
+  logic [PHYS-1:0] source_onehot;
+  logic [PHYS-1:0] opener_onehot;
 
   logic issue_valid;
   logic [3:0] issue_phy;
@@ -77,18 +82,26 @@ module ax_cm_priority_scan
       issue_step = collision_step;
       issue_destination = collision_step == 2'd2;
     end else if (job_arbitration || job_recovery) begin
-      for (int i = PHYS - 1; i >= 0; i--) begin
-        if (mask[i]) begin
-          issue_valid = 1'b1;
-          issue_phy = 4'(i);
+      issue_valid = |mask_first;
+      for (int i = 0; i < PHYS; i++) begin
+        if (mask_first[i]) begin
+          issue_phy = issue_phy | 4'(i);
         end
       end
       issue_step = first_pending ? STEP_LOAD : STEP_COMPARE;
     end
-    for (int i = 0; i < PHYS; i++) begin
-      issue_onehot[i] = issue_valid && issue_phy == 4'(i);
+    if (job_arbitration || job_recovery) begin
+      issue_onehot = mask_first;
+    end else if (job_collision && issue_valid) begin
+      issue_onehot = collision_step == 2'd0 ? source_onehot : opener_onehot;
     end
   end
+
+  // Keep the lowest request of the mask in a register
+  // It comes with the start mask and is found from the mask's next value
+  // after each read, and the phys of a collision come one-hot, so the key
+  // read starts from registers.
+  assign mask_rest = mask & ~issue_onehot;
 
   // Read its key from the held OPEN body
   for (genvar i = 0; i < PHYS; i++) begin : g_field
@@ -129,10 +142,13 @@ module ax_cm_priority_scan
       job_collision <= 1'b0;
       aborted <= 1'b0;
       mask <= '0;
+      mask_first <= '0;
       first_pending <= 1'b0;
       collision_step <= 2'd0;
       source_phy <= 4'd0;
       opener_phy <= 4'd0;
+      source_onehot <= '0;
+      opener_onehot <= '0;
     end else if (!busy) begin
       busy <= start_arbitration | start_recovery | start_collision;
       job_arbitration <= start_arbitration;
@@ -140,10 +156,21 @@ module ax_cm_priority_scan
       job_collision <= start_collision;
       aborted <= 1'b0;
       mask <= start_mask;
+      mask_first <= start_first;
       first_pending <= 1'b1;
       collision_step <= 2'd0;
-      source_phy <= collision_source;
-      opener_phy <= collision_phy;
+      source_phy <= '0;
+      opener_phy <= '0;
+      for (int i = 0; i < PHYS; i++) begin
+        if (collision_source[i]) begin
+          source_phy <= 4'(i);
+        end
+        if (collision_phy[i]) begin
+          opener_phy <= 4'(i);
+        end
+      end
+      source_onehot <= collision_source;
+      opener_onehot <= collision_phy;
     end else begin
       if (finish) begin
         busy <= 1'b0;
@@ -156,7 +183,8 @@ module ax_cm_priority_scan
         aborted <= 1'b1;
       end
       if (issue_valid) begin
-        mask <= mask & ~issue_onehot;
+        mask <= mask_rest;
+        mask_first <= mask_rest & (~mask_rest + PHYS'(1));
         first_pending <= 1'b0;
         collision_step <= collision_step + 2'd1;
       end

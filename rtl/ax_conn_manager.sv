@@ -75,7 +75,7 @@ module ax_conn_manager
   logic [PHYS-1:0] drain_seen;
   logic [PHYS-1:0] drained_q;
   logic [PHYS-1:0] egress_drained_q;
-  logic [PHYS-1:0] ending_q;
+  logic [PHYS-1:0][1:0] ending_q;
   logic [PHYS-1:0] granted;
   logic [PHYS-1:0][3:0] end_code;
 
@@ -91,8 +91,8 @@ module ax_conn_manager
   logic [PHYS-1:0] grant_usable;
 
   // Collision job
-  logic [3:0] collision_source;
-  logic [3:0] collision_phy;
+  logic collision_waiting_q;
+  logic collision_path_q;
 
   logic [PHYS-1:0] phy_up;
   logic [PHYS-1:0] live;
@@ -144,6 +144,7 @@ module ax_conn_manager
   logic [PHYS-1:0] grant_phy;
   logic [PHYS-1:0] recovery_reject;
   logic [PHYS-1:0] collision_lost;
+  logic collision_base;
   logic collision_found;
   logic collision_valid;
   logic [PHYS-1:0] collision_source_onehot;
@@ -154,20 +155,18 @@ module ax_conn_manager
   logic [PHYS-1:0] terminate;
 
   logic [PHYS-1:0] collision_pending;
-  logic [PHYS-1:0] collision_pending_q;
   logic [PHYS-1:0] rotate_mask;
   logic [PHYS-1:0] first_eligible;
   logic [PHYS-1:0] arbitration_target;
   logic [PHYS-1:0] arbitration_mask;
-  logic [3:0] first_collision;
   logic [PHYS-1:0] first_collision_onehot;
   logic [PHYS-1:0] first_collision_sources;
-  logic [3:0] first_collision_source;
 
   logic start_arbitration;
   logic start_recovery;
   logic start_collision;
   logic [PHYS-1:0] start_mask;
+  logic [PHYS-1:0] start_first;
   logic scan_busy;
   logic done_arbitration;
   logic done_recovery;
@@ -272,46 +271,53 @@ module ax_conn_manager
     end
   end
 
-  // Keep the openers of last cycle for the collision check
+  // Keep the state of the collision's pair from last cycle
+  // The pair is fixed for the whole scan, the source's pathway cannot be
+  // replaced before the scan ends, and the opener's request ends only with
+  // its link side, which also ends the pathway. Taking both checks a cycle
+  // early therefore gives the same verdict, with less logic after the scan.
   always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
     if (!fab_rst_n_sync) begin
-      collision_pending_q <= '0;
+      collision_waiting_q <= 1'b0;
+      collision_path_q <= 1'b0;
     end else begin
-      collision_pending_q <= collision_pending;
+      collision_waiting_q <= |(collision_phy_onehot & collision_pending);
+      collision_path_q <= 1'b0;
+      for (int p = 0; p < PHYS; p++) begin
+        if (collision_source_onehot[p] && |(path[p] & collision_phy_onehot)) begin
+          collision_path_q <= 1'b1;
+        end
+      end
     end
   end
 
   // Settle a collision on a destination phy
+  // The backoff takes the answer of its own pathway and leaves the break
+  // out, which keeps both off the path to the crossbar map. A break stops
+  // the pathway and takes the end code anyway.
   always_comb begin
-    collision_source_onehot = '0;
-    collision_phy_onehot = '0;
-    for (int p = 0; p < PHYS; p++) begin
-      collision_source_onehot[p] = collision_source == 4'(p);
-      collision_phy_onehot[p] = collision_phy == 4'(p);
-    end
-    collision_found = done_collision && |(collision_phy_onehot & collision_pending_q);
-    collision_found = collision_found && |(collision_source_onehot & is_partial & source_of[collision_phy]);
-    collision_found = collision_found && !(|(collision_source_onehot & (destination_reject | destination_accept)));
+    collision_base = done_collision && collision_waiting_q && collision_path_q;
+    collision_base = collision_base && |(collision_source_onehot & is_partial);
+    collision_found = collision_base && !(|(collision_source_onehot & (destination_reject | destination_accept)));
     collision_valid = collision_found && !(|(collision_source_onehot & path_break));
-    // Check the opener against its state one cycle back and leave the break
-    // out of the backoff, which keeps both off the path to the crossbar map.
-    // The opener's request ends only with its link side, which also ends the
-    // pathway, and a break stops the pathway and takes the end code anyway.
-    path_backoff = collision_found && collision_wins ? collision_source_onehot : '0;
+    for (int s = 0; s < PHYS; s++) begin
+      path_backoff[s] = collision_base && collision_wins && collision_source_onehot[s] && !destination_reject[s] && !destination_accept[s];
+    end
     collision_lost = collision_valid && !collision_wins ? collision_phy_onehot : '0;
   end
 
   // Stop a pathway, then end it once both egress buffers are empty
   // The responses wait for the egress buffers, so that they reach the link layers after every dword that was delivered.
-  // The drain and egress checks come from the port units across the die and
-  // are used a cycle late. The egress check is taken only from a cycle spent
-  // in ENDING, after the crossbar's last write for the pair has landed.
+  // The port units register their buffer states, and the drain and egress
+  // checks are registered again here, so both are two cycles old. The egress
+  // check is taken only once the pair has spent two cycles in ENDING, after
+  // the crossbar's last write for it has landed.
   // An accept needs no other stop term, because a reject, a backoff and a
   // drain never fall in the same cycle as the accept of one pathway.
   always_comb begin
     for (int s = 0; s < PHYS; s++) begin
-      path_stop[s] = path_break[s] || path_reject[s] || path_backoff[s] || path_drained[s];
-      path_end[s] = is_ending[s] && ending_q[s] && egress_drained_q[s];
+      path_stop[s] = path_break[s] || is_partial[s] && destination_reject[s] || path_backoff[s] || path_drained[s];
+      path_end[s] = is_ending[s] && ending_q[s][1] && egress_drained_q[s];
       path_accept[s] = is_partial[s] && destination_accept[s] && !path_break[s];
       path_closing[s] = !path_stop[s] && state[s] != STATE_CLOSING && live[s] && close_source_next[s] && close_destination_next[s];
       routing[s] = live[s] && !path_stop[s];
@@ -332,8 +338,13 @@ module ax_conn_manager
   end
 
   // Grant the winner the lowest usable idle phy
+  // The idle phys are taken from the register of last cycle, which keeps
+  // the pathway map off the grant. Grants are at least four cycles apart,
+  // so a phy taken by one grant is never idle in the register at the next.
+  // A phy whose own OPEN arrives in that cycle is then a collision, as it
+  // would be had the OPEN come a cycle later.
   always_comb begin
-    grant_phy = lowest(grant_usable & idle);
+    grant_phy = lowest(grant_usable & idle_before);
     grant_commit = grant_pending && |grant_phy ? grant_source : '0;
     for (int p = 0; p < PHYS; p++) begin
       grant_commit[p] = grant_commit[p] && state[p] == STATE_WAIT && req_pending[p];
@@ -455,7 +466,9 @@ module ax_conn_manager
       drain_seen <= is_closing & drained_q;
       drained_q <= drained_now;
       egress_drained_q <= egress_drained;
-      ending_q <= is_ending;
+      for (int p = 0; p < PHYS; p++) begin
+        ending_q[p] <= {ending_q[p][0], 1'b1} & {2{is_ending[p]}};
+      end
       close_source <= close_source_next & ~grant_commit;
       close_destination <= close_destination_next & ~grant_commit;
     end
@@ -572,27 +585,28 @@ module ax_conn_manager
       arbitration_mask[p] = eligible[p] && |(dest_mask[p] & arbitration_target);
     end
     first_collision_onehot = lowest(collision_pending);
-    first_collision = encode(first_collision_onehot);
     first_collision_sources = '0;
     for (int d = 0; d < PHYS; d++) begin
       if (first_collision_onehot[d]) begin
         first_collision_sources = first_collision_sources | source_of[d];
       end
     end
-    first_collision_source = encode(first_collision_sources);
     start_collision = 1'b0;
     start_arbitration = 1'b0;
     start_recovery = 1'b0;
     start_mask = '0;
+    start_first = '0;
     if (!scan_busy && !grant_pending) begin
       if (|collision_pending) begin
         start_collision = 1'b1;
       end else if (|eligible) begin
         start_arbitration = 1'b1;
         start_mask = arbitration_mask;
+        start_first = lowest(arbitration_mask);
       end else if (search_request) begin
         start_recovery = 1'b1;
         start_mask = on_cycle;
+        start_first = lowest(on_cycle);
       end
     end
   end
@@ -600,8 +614,8 @@ module ax_conn_manager
   always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
     if (!fab_rst_n_sync) begin
       rotate_start <= 4'd0;
-      collision_source <= 4'd0;
-      collision_phy <= 4'd0;
+      collision_source_onehot <= '0;
+      collision_phy_onehot <= '0;
     end else begin
       if (start_arbitration) begin
         for (int p = 0; p < PHYS; p++) begin
@@ -611,8 +625,8 @@ module ax_conn_manager
         end
       end
       if (start_collision) begin
-        collision_source <= first_collision_source;
-        collision_phy <= first_collision;
+        collision_phy_onehot <= first_collision_onehot;
+        collision_source_onehot <= first_collision_sources;
       end
     end
   end
@@ -625,8 +639,9 @@ module ax_conn_manager
     .start_recovery(start_recovery),
     .start_collision(start_collision),
     .start_mask(start_mask),
-    .collision_source(first_collision_source),
-    .collision_phy(first_collision),
+    .start_first(start_first),
+    .collision_source(first_collision_sources),
+    .collision_phy(first_collision_onehot),
     .awt(awt),
     .req_body(req_body),
     .busy(scan_busy),
@@ -766,15 +781,25 @@ module ax_conn_manager
 
   // Send responses, dropped while the link side is in reset
   // One register per phy is enough. The outbound phy of a pathway holds no request past lookup, and its ARB_LOST never falls in the cycle in which that pathway ends.
+  // Each response is held here for one cycle before it leaves for its port
+  // unit, so the long wire to the port starts from a register. A response
+  // may come later than its event, and later is never ahead of a dword.
+  logic [PHYS-1:0]      decided_write;
+  logic [PHYS-1:0][3:0] decided_code;
+
   always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
     if (!fab_rst_n_sync) begin
+      decided_write <= '0;
+      decided_code <= '0;
       resp_write <= '0;
       resp_code <= '0;
     end else begin
       for (int p = 0; p < PHYS; p++) begin
-        resp_write[p] <= link_up_q[p] && (destination_end[p] || source_valid[p]);
-        resp_code[p] <= destination_end[p] ? RESP_CLOSED : source_code[p];
+        decided_write[p] <= link_up_q[p] && (destination_end[p] || source_valid[p]);
+        decided_code[p] <= destination_end[p] ? RESP_CLOSED : source_code[p];
       end
+      resp_write <= decided_write & link_up_q;
+      resp_code <= decided_code;
     end
   end
 

@@ -39,6 +39,7 @@ module ax_port
   output logic          event_valid,
   output logic [2:0]    event_code,
   output logic          head_valid,
+  output logic          head_valid_q,
   output logic [33:0]   head_data,
   input  logic          head_read,
   input  logic          forward_start,
@@ -286,7 +287,7 @@ module ax_port
   logic        flushing;
 
   // Buffer rx dwords towards the fabric
-  ax_async_fifo #(.WIDTH(33), .RD_ACTIVE_AHEAD(1'b1)) u_ingress (
+  ax_async_fifo #(.WIDTH(33), .RD_ACTIVE_AHEAD(1'b1), .RD_ONEHOT(1'b1)) u_ingress (
     .test_mode    (test_mode),
     .wr_clk       (clk_link),
     .wr_rst_n     (link_rst_n),
@@ -321,7 +322,8 @@ module ax_port
   end
 
   logic        forward_active_q;
-  logic [2:0]  forward_index_q;
+  logic [6:1]  forward_select_q;
+  logic [6:0]  forward_select;
   logic [15:0] forward_awt_q;
   logic [31:0] forward_dword;
 
@@ -329,31 +331,42 @@ module ax_port
   always_ff @(posedge clk_fab or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
       forward_active_q <= 1'b0;
-      forward_index_q <= '0;
+      forward_select_q <= '0;
       forward_awt_q <= '0;
     end else if (!fab_active) begin
       forward_active_q <= 1'b0;
-      forward_index_q <= '0;
+      forward_select_q <= '0;
     end else if (forward_start) begin
       forward_active_q <= 1'b1;
-      forward_index_q <= '0;
+      forward_select_q <= '0;
       forward_awt_q <= forward_awt;
     end else if (ingress_flush) begin
       forward_active_q <= 1'b0;
-      forward_index_q <= '0;
+      forward_select_q <= '0;
     end else if (forward_active_q & head_read) begin
-      forward_active_q <= (forward_index_q != 3'd6);
-      forward_index_q <= (forward_index_q == 3'd6) ? 3'd0 : forward_index_q + 3'd1;
+      forward_active_q <= ~forward_select_q[6];
+      forward_select_q <= {forward_select_q[5:1], ~|forward_select_q};
     end
   end
 
   assign forward_busy = forward_active_q;
 
   // Patch the current AWT into dword 5
+  // The dword is chosen by a one-hot register, because it goes on to the
+  // crossbar's mux at the far end of the die. Dword 0 is the one with no
+  // bit set, which keeps every bit a flop that resets low.
+  assign forward_select = {forward_select_q, ~|forward_select_q};
+
   always_comb begin
-    forward_dword = body[forward_index_q];
-    if (forward_index_q == 3'd5) begin
-      forward_dword[15:0] = forward_awt_q;
+    logic [31:0] word;
+
+    forward_dword = '0;
+    for (int index = 0; index < OPEN_DWORDS; index++) begin
+      word = body[index];
+      if (index == 5) begin
+        word[15:0] = forward_awt_q;
+      end
+      forward_dword = forward_dword | ({32{forward_select[index]}} & word);
     end
   end
 
@@ -362,6 +375,7 @@ module ax_port
   assign head_data = forward_active_q ? {2'b10, forward_dword} : {1'b0, ingress_data};
   assign ingress_read = (head_read & ~forward_active_q) | flushing;
 
+  logic        egress_empty_now;
   logic        egress_link_empty;
   logic [33:0] egress_word;
   logic        egress_read;
@@ -386,7 +400,7 @@ module ax_port
     .wr_en        (egress_write),
     .wr_data      (egress_data),
     .wr_full      (egress_full),
-    .wr_empty     (egress_empty),
+    .wr_empty     (egress_empty_now),
     .rd_clk       (clk_link),
     .rd_rst_n     (link_rst_n),
     .rd_all_rst_n (link_all_rst_n),
@@ -397,6 +411,19 @@ module ax_port
     .rd_empty     (egress_link_empty),
     .rd_data      (egress_word)
   );
+
+  // Register the buffer states that the manager reads
+  // The manager uses them only for teardown, and the registers keep its
+  // long wires off the flags on the crossbar's paths.
+  always_ff @(posedge clk_fab or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      head_valid_q <= 1'b0;
+      egress_empty <= 1'b1;
+    end else begin
+      head_valid_q <= head_valid;
+      egress_empty <= egress_empty_now;
+    end
+  end
 
   // Hold the pace level for the link side
   always_ff @(posedge clk_fab or negedge fab_all_rst_n) begin

@@ -127,6 +127,23 @@ module ax_route_lookup
     end
   end
 
+  // Register the link state of every phy
+  // It comes from the port units across the die and changes only while a
+  // phy carries nothing, so the lookup uses it a cycle late, as the manager
+  // does.
+  logic [11:0] link_ready_q;
+  logic [11:0] link_rate_q;
+
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      link_ready_q <= '0;
+      link_rate_q <= '0;
+    end else begin
+      link_ready_q <= link_ready;
+      link_rate_q <= link_rate;
+    end
+  end
+
   // Stage A
   logic [11:0]           attached_match;
 
@@ -145,7 +162,7 @@ module ax_route_lookup
   // Compare attached addresses
   always_comb begin
     for (int phy = 0; phy < 12; phy++) begin
-      attached_match[phy] = attached_valid[phy] & link_ready[phy] & (attached_address[phy] == e_word_q);
+      attached_match[phy] = attached_valid[phy] & link_ready_q[phy] & (attached_address[phy] == e_word_q);
     end
   end
 
@@ -262,9 +279,9 @@ module ax_route_lookup
       port_ready[port] = 1'b0;
       port_rate_ok[port] = 1'b0;
       for (int phy = 0; phy < 12; phy++) begin
-        if (port_map[phy] == 4'(port) && link_ready[phy]) begin
+        if (port_map[phy] == 4'(port) && link_ready_q[phy]) begin
           port_ready[port] = 1'b1;
-          if (link_rate[phy] || !s_rate_3g_q) begin
+          if (link_rate_q[phy] || !s_rate_3g_q) begin
             port_rate_ok[port] = s_rate_valid_q;
           end
         end

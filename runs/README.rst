@@ -13,4 +13,6 @@ Run                      Stage reached      WNS (ns) TNS (ns) Hold (ns) Overflow
 `place_1 <place_1.rst>`_ global placement   -5.23    -34,968  -0.45     0.099     not run 2,010,235
 `place_1 <place_1.rst>`_ trial global route                             131 edges not run
 `spine_1 <spine_1.rst>`_ trial global route                             61 edges  not run
+`place_2 <place_2.rst>`_ global placement   -5.68    -34,772  -0.38               not run 2,012,441
+`cts_1 <cts_1.rst>`_     clock tree, repair -0.66    -57.5    +0.100              not run
 ======================== ================== ======== ======== ========= ========= ======= ==========

@@ -1,4 +1,203 @@
-# Timing repair after the clock tree
+# Clock tree finishing and timing repair
+
+set block [ord::get_db_block]
+set muxes {fabric u_fab_test_mux.u_cell link u_link_test_mux.u_cell apb u_apb_test_mux.u_cell}
+
+# Return the net that an instance's pin drives or reads
+proc ::pin_net { instance pin } {
+  return [[[[ord::get_db_block] findInst $instance] findITerm $pin] getNet]
+}
+
+# Drive each tree root from a buffer beside its test clock mux
+# The builder places the root buffers at the middle of their sinks, about a
+# millimetre from the mux, and a mux2 driving that wire costs over 1 ns.
+# insert_buffer appends a number to the name that it is given.
+set roots {}
+dict for {tree mux} $muxes {
+  lassign [[$block findInst $mux] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [[::pin_net $mux X] getName]] \
+    -location [list [expr { $x / 1000.0 + 8 }] [expr { $y / 1000.0 }]] -buffer_name clock_root_$tree
+  dict set roots $tree [get_full_name [lindex [get_cells clock_root_${tree}*] 0]]
+}
+puts "Tree roots: $roots"
+
+# Take out the buffers that the builder put on the clock ports
+# Each source port feeds only its switch's gate and the switch's own
+# registers, all within a few microns of the pin, so the port's driver
+# needs no tree and the two buffer levels only add insertion.
+set port_buffers {}
+foreach port {fab_a fab_b link_a link_b} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  while { $nets ne "" } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+        lappend port_buffers [$inst getName]
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+}
+if { $port_buffers ne "" } {
+  remove_buffers {*}$port_buffers
+}
+puts "Buffers removed from the clock ports: [llength $port_buffers]"
+
+# Put the forwarded clock back on the root of the link tree
+set port_net [[$block findBTerm link_clk_out] getNet]
+foreach iterm [$port_net getITerms] {
+  if { [$iterm isOutputSignal] } {
+    [[$iterm getInst] findITerm A] connect [::pin_net u_link_test_mux.u_cell X]
+    puts "link_clk_out taken from [[::pin_net u_link_test_mux.u_cell X] getName]"
+  }
+}
+
+# Clock each route-table macro ahead of its read registers
+# The macro sits on the ungated fabric tree and its read registers behind the
+# way's read clock gate, and the builder balances the two, which left macros
+# up to 0.3 ns late against the registers that take their read data. Each
+# macro is moved up to the net that clocks that gate, or higher while that
+# net already has eight loads, so that it is early by the gate and its tree.
+proc ::driving_inst { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+foreach macro [$block getInsts] {
+  if { ![[$macro getMaster] isBlock] } {
+    continue
+  }
+  set register ""
+  foreach iterm [$macro getITerms] {
+    if { [string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
+      foreach load [[$iterm getNet] getITerms] {
+        if { [string match sg13g2_sdf* [[[$load getInst] getMaster] getName]] } {
+          set register [$load getInst]
+        }
+      }
+    }
+  }
+  if { $register eq "" } {
+    error "no read register found at the pins of [$macro getName]"
+  }
+  set net [[$register findITerm CLK] getNet]
+  set gate [::driving_inst $net]
+  while { $gate ne "" && [string match sg13g2_buf_* [[$gate getMaster] getName]] } {
+    set net [[$gate findITerm A] getNet]
+    set gate [::driving_inst $net]
+  }
+  if { $gate eq "" || ![string match *lgcp* [[$gate getMaster] getName]] } {
+    error "the read registers of [$macro getName] are not behind a clock gate"
+  }
+  set net [[$gate findITerm CLK] getNet]
+  while { [llength [$net getITerms]] > 8 } {
+    set net [[[::driving_inst $net] findITerm A] getNet]
+  }
+  set clock_pin [$macro findITerm A_CLK]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  puts "Macro [$macro getName] clocked from [$net getName], ahead of [$gate getName]"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Return the mean tck arrival at the slow corner for each tree
+# In shift, tck reaches every register through the three test clock muxes,
+# so the trees' own insertions decide how far the chain ends and the
+# crossings lie from tck's mean arrival.
+proc ::tree_means { } {
+  sta::worst_slack_cmd max
+  array set sum {fabric 0.0 link 0.0 apb 0.0}
+  array set count {fabric 0 link 0 apb 0}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if { [string match u_*_switch.* $name] } {
+      continue
+    }
+    set tree ""
+    foreach clock [get_property $pin clocks] {
+      switch -glob [get_name $clock] {
+        fab_* { set tree fabric }
+        link_* { set tree link }
+        pclk { set tree apb }
+      }
+    }
+    if { $tree eq "" } {
+      continue
+    }
+    set times {}
+    foreach side {min max} {
+      set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+      while { [$paths has_next] } {
+        set path [$paths next]
+        if { [regexp {^\S+ slow \S+ tck \^ \(clock prop} [$path tag]] } {
+          lappend times [$path arrival]
+        }
+      }
+      $paths finish
+    }
+    if { $times ne "" } {
+      set sum($tree) [expr { $sum($tree) + ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2e-9 }]
+      incr count($tree)
+    }
+  }
+  set means {}
+  set total 0.0
+  foreach tree {fabric link apb} {
+    if { $count($tree) == 0 } {
+      error "no register of the $tree tree sees tck"
+    }
+    dict set means $tree [expr { $sum($tree) / $count($tree) }]
+    set total [expr { $total + $sum($tree) }]
+  }
+  dict set means all [expr { $total / ($count(fabric) + $count(link) + $count(apb)) }]
+  return $means
+}
+
+# Bring a tree that lies early against tck's mean up with delay cells
+# Delay goes in at the root after the test clock mux, so that the functional
+# clock and tck move together. A tree within 0.25 ns of the mean is left
+# alone, because its delay would count against the insertion limit. The
+# steps are the slow-corner delays of a delay gate, a smaller one and a
+# buffer, and each is used only while the tree is early by over half of it.
+set means [::tree_means]
+puts [format "Tree means before balancing: fabric %.3f link %.3f apb %.3f all %.3f ns" \
+  [dict get $means fabric] [dict get $means link] [dict get $means apb] [dict get $means all]]
+set steps {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd1_1 0.3 sg13g2_buf_8 0.1}
+set added 0
+dict for {tree mux} $muxes {
+  set root [[$block findInst [dict get $roots $tree]] findITerm A]
+  lassign [[$block findInst $mux] getLocation] x y
+  set location [list [expr { $x / 1000.0 + 8 }] [expr { $y / 1000.0 + 4 }]]
+  if { [dict get $means all] - [dict get $means $tree] < 0.25 } {
+    continue
+  }
+  while { $added < 16 } {
+    set deficit [expr { [dict get $means all] - [dict get $means $tree] }]
+    set cell ""
+    foreach {master delay} $steps {
+      if { $deficit > $delay / 2 + 0.05 } {
+        set cell $master
+        break
+      }
+    }
+    if { $cell eq "" } {
+      break
+    }
+    insert_buffer -buffer_cell $cell -net [get_nets [[$root getNet] getName]] -load_pins [get_pins [dict get $roots $tree]/A] \
+      -location $location -buffer_name clock_delay_${tree}_$added
+    incr added
+    estimate_parasitics -placement
+    set means [::tree_means]
+    puts [format "Added %s to the %s tree: mean %.3f ns against %.3f ns" $cell $tree [dict get $means $tree] [dict get $means all]]
+  }
+}
+puts "Tree balance: $added delay cells"
 
 # Read the constraints again now that the tree exists, so that the port
 # budgets count from the propagated clock arrivals

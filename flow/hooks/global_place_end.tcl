@@ -1,0 +1,14 @@
+# After global placement
+
+# Drop the density blockages, because the detailed placer takes any
+# blockage as hard and would fail on the cells that the spine and the pin
+# channel still hold
+set removed 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+  incr removed
+}
+puts "Placement blockages removed: $removed"
+
+# Join the supply pins of cells added by this stage
+global_connect
