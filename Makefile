@@ -5,7 +5,7 @@ export TMPDIR ?= /tmp
 CONFIG := signoff/ammer_xbar.toml
 JOBS ?= 8
 
-.PHONY: all ci check-function check-early fourstate model signoff clean
+.PHONY: all ci check-function check-early fourstate model signoff clean murphi-cases rate-switch scan-shift
 
 all: signoff
 
@@ -37,3 +37,15 @@ signoff: flow-final
 
 clean:
 	rm -rf build/*
+
+# Run the directed bench of the model-checking traces
+murphi-cases:
+	bash tests/run_murphi_cases.sh
+
+# Run the rate switch simulation
+rate-switch:
+	bash tests/run_rate_switch.sh
+
+# Shift a pattern through every scan chain of the placed netlist
+scan-shift: flow-place
+	bash tests/run_scan_shift.sh $(PLACED_ODB)
