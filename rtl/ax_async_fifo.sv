@@ -19,6 +19,7 @@ module ax_async_fifo #(
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
   output logic             wr_empty,
+  output logic             wr_spare,
 
   input  logic             rd_clk,
   input  logic             rd_rst_n,
@@ -108,6 +109,12 @@ module ax_async_fifo #(
 
   // Flag empty as the write side sees it, once every entry has been read
   assign wr_empty = ~wr_active_now | (wr_gray_q == rd_gray_seen);
+
+  // Flag at most two entries in use
+  logic [2:0] rd_seen_binary;
+
+  assign rd_seen_binary = {rd_gray_seen[2], rd_gray_seen[2] ^ rd_gray_seen[1], ^rd_gray_seen};
+  assign wr_spare = wr_active_now & (3'(wr_binary - rd_seen_binary) <= 3'd2);
 
   // Advance the write pointer
   always_ff @(posedge wr_clk or negedge wr_all_rst_n) begin

@@ -38,6 +38,7 @@ module ax_cm_blockage
   logic [PHYS-1:0] candidate;
 
   logic [2:0] search_state;
+  logic [PHYS-1:1] row_q;
   logic [PHYS-1:0] row;
   logic row_candidate;
   logic row_partial;
@@ -142,7 +143,10 @@ module ax_cm_blockage
 
   // Build one row of the wait-for matrix
   // The row is kept one-hot, because it selects from every row of the
-  // matrix in each cycle of the search.
+  // matrix in each cycle of the search. Row 0 is the one with no bit set,
+  // which keeps every bit a flop that resets low.
+  assign row = {row_q, ~|row_q};
+
   always_comb begin
     row_port = '0;
     for (int r = 0; r < PHYS; r++) begin
@@ -192,7 +196,7 @@ module ax_cm_blockage
   always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
     if (!fab_rst_n_sync) begin
       search_state <= SEARCH_IDLE;
-      row <= PHYS'(1);
+      row_q <= '0;
       pass <= 2'd0;
       wait_for <= '0;
       snap_candidate <= '0;
@@ -212,7 +216,7 @@ module ax_cm_blockage
             snap_fresh <= 1'b1;
             nodes <= '0;
             moved <= '0;
-            row <= PHYS'(1);
+            row_q <= '0;
           end
         end
         SEARCH_BUILD: begin
@@ -224,10 +228,10 @@ module ax_cm_blockage
           nodes <= nodes | build_bits | (|build_bits ? row : '0);
           if (row[PHYS-1]) begin
             search_state <= SEARCH_CLOSURE;
-            row <= PHYS'(1);
+            row_q <= '0;
             pass <= 2'd0;
           end else begin
-            row <= row << 1;
+            row_q <= row[PHYS-2:0];
           end
         end
         SEARCH_CLOSURE: begin
@@ -238,13 +242,13 @@ module ax_cm_blockage
             end
           end
           if (row[PHYS-1]) begin
-            row <= PHYS'(1);
+            row_q <= '0;
             pass <= pass + 2'd1;
             if (pass == 2'd3) begin
               search_state <= SEARCH_CHECK;
             end
           end else begin
-            row <= row << 1;
+            row_q <= row[PHYS-2:0];
           end
         end
         SEARCH_CHECK: begin

@@ -37,8 +37,6 @@ module ax_cm_priority_scan
   logic [PHYS-1:0] mask_rest;
   logic first_pending;
   logic [1:0] collision_step;
-  logic [3:0] source_phy;
-  logic [3:0] opener_phy;
   logic [PHYS-1:0] source_onehot;
   logic [PHYS-1:0] opener_onehot;
 
@@ -78,7 +76,11 @@ module ax_cm_priority_scan
     issue_onehot = '0;
     if (job_collision) begin
       issue_valid = collision_step != 2'd3;
-      issue_phy = collision_step == 2'd0 ? source_phy : opener_phy;
+      for (int i = 0; i < PHYS; i++) begin
+        if (collision_step == 2'd0 ? source_onehot[i] : opener_onehot[i]) begin
+          issue_phy = issue_phy | 4'(i);
+        end
+      end
       issue_step = collision_step;
       issue_destination = collision_step == 2'd2;
     end else if (job_arbitration || job_recovery) begin
@@ -145,8 +147,6 @@ module ax_cm_priority_scan
       mask_first <= '0;
       first_pending <= 1'b0;
       collision_step <= 2'd0;
-      source_phy <= 4'd0;
-      opener_phy <= 4'd0;
       source_onehot <= '0;
       opener_onehot <= '0;
     end else if (!busy) begin
@@ -159,16 +159,6 @@ module ax_cm_priority_scan
       mask_first <= start_first;
       first_pending <= 1'b1;
       collision_step <= 2'd0;
-      source_phy <= '0;
-      opener_phy <= '0;
-      for (int i = 0; i < PHYS; i++) begin
-        if (collision_source[i]) begin
-          source_phy <= 4'(i);
-        end
-        if (collision_phy[i]) begin
-          opener_phy <= 4'(i);
-        end
-      end
       source_onehot <= collision_source;
       opener_onehot <= collision_phy;
     end else begin

@@ -199,6 +199,7 @@ module ax_conn_manager
   always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
     if (!fab_rst_n_sync) begin
       link_up_q <= '0;
+      phy_up <= '0;
       link_ready_q <= '0;
       link_rate_q <= '0;
       event_accept <= '0;
@@ -207,6 +208,7 @@ module ax_conn_manager
       event_break <= '0;
     end else begin
       link_up_q <= link_side_up;
+      phy_up <= link_side_up & link_ready;
       link_ready_q <= link_ready;
       link_rate_q <= link_rate;
       for (int p = 0; p < PHYS; p++) begin
@@ -221,7 +223,6 @@ module ax_conn_manager
   // Decode phy status
   always_comb begin
     for (int p = 0; p < PHYS; p++) begin
-      phy_up[p] = link_up_q[p] && link_ready_q[p];
       live[p] = state[p] == STATE_PARTIAL || state[p] == STATE_CONNECTED || state[p] == STATE_CLOSING;
       in_path[p] = live[p] || state[p] == STATE_ENDING;
       is_partial[p] = state[p] == STATE_PARTIAL;
@@ -781,25 +782,15 @@ module ax_conn_manager
 
   // Send responses, dropped while the link side is in reset
   // One register per phy is enough. The outbound phy of a pathway holds no request past lookup, and its ARB_LOST never falls in the cycle in which that pathway ends.
-  // Each response is held here for one cycle before it leaves for its port
-  // unit, so the long wire to the port starts from a register. A response
-  // may come later than its event, and later is never ahead of a dword.
-  logic [PHYS-1:0]      decided_write;
-  logic [PHYS-1:0][3:0] decided_code;
-
   always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
     if (!fab_rst_n_sync) begin
-      decided_write <= '0;
-      decided_code <= '0;
       resp_write <= '0;
       resp_code <= '0;
     end else begin
       for (int p = 0; p < PHYS; p++) begin
-        decided_write[p] <= link_up_q[p] && (destination_end[p] || source_valid[p]);
-        decided_code[p] <= destination_end[p] ? RESP_CLOSED : source_code[p];
+        resp_write[p] <= link_up_q[p] && (destination_end[p] || source_valid[p]);
+        resp_code[p] <= destination_end[p] ? RESP_CLOSED : source_code[p];
       end
-      resp_write <= decided_write & link_up_q;
-      resp_code <= decided_code;
     end
   end
 

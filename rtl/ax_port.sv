@@ -299,6 +299,7 @@ module ax_port
     .wr_data      (rx_dword_q),
     .wr_full      (),
     .wr_empty     (),
+    .wr_spare     (),
     .rd_clk       (clk_fab),
     .rd_rst_n     (fab_rst_n),
     .rd_all_rst_n (fab_all_rst_n),
@@ -323,50 +324,81 @@ module ax_port
 
   logic        forward_active_q;
   logic [6:1]  forward_select_q;
+  logic [6:1]  forward_select_next;
   logic [6:0]  forward_select;
   logic [15:0] forward_awt_q;
+  logic [15:0] forward_awt_next;
+  logic [31:0] forward_dword_next;
   logic [31:0] forward_dword;
 
   // Step through the body while forwarding
+  // Dword 0 is the one with no bit of the select set, which keeps every
+  // bit a flop that resets low.
+  always_comb begin
+    forward_select_next = forward_select_q;
+    forward_awt_next = forward_awt_q;
+    if (!fab_active) begin
+      forward_select_next = '0;
+    end else if (forward_start) begin
+      forward_select_next = '0;
+      forward_awt_next = forward_awt;
+    end else if (ingress_flush) begin
+      forward_select_next = '0;
+    end else if (forward_active_q & head_read) begin
+      forward_select_next = {forward_select_q[5:1], ~|forward_select_q};
+    end
+  end
+
   always_ff @(posedge clk_fab or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
       forward_active_q <= 1'b0;
-      forward_select_q <= '0;
-      forward_awt_q <= '0;
     end else if (!fab_active) begin
       forward_active_q <= 1'b0;
-      forward_select_q <= '0;
     end else if (forward_start) begin
       forward_active_q <= 1'b1;
-      forward_select_q <= '0;
-      forward_awt_q <= forward_awt;
     end else if (ingress_flush) begin
       forward_active_q <= 1'b0;
-      forward_select_q <= '0;
     end else if (forward_active_q & head_read) begin
       forward_active_q <= ~forward_select_q[6];
-      forward_select_q <= {forward_select_q[5:1], ~|forward_select_q};
     end
   end
 
   assign forward_busy = forward_active_q;
 
   // Patch the current AWT into dword 5
-  // The dword is chosen by a one-hot register, because it goes on to the
-  // crossbar's mux at the far end of the die. Dword 0 is the one with no
-  // bit set, which keeps every bit a flop that resets low.
+  // The dword for the next cycle is registered here, because it goes on to
+  // the crossbar's mux at the far end of the die. It is the first dword when
+  // a forward starts and the one after the current dword when the crossbar
+  // reads, so the read only steers a two-way choice. The body is held for
+  // as long as the request is open, so it is read a cycle early.
   assign forward_select = {forward_select_q, ~|forward_select_q};
 
   always_comb begin
     logic [31:0] word;
 
-    forward_dword = '0;
-    for (int index = 0; index < OPEN_DWORDS; index++) begin
+    forward_dword_next = '0;
+    for (int index = 1; index < OPEN_DWORDS; index++) begin
       word = body[index];
       if (index == 5) begin
         word[15:0] = forward_awt_q;
       end
-      forward_dword = forward_dword | ({32{forward_select[index]}} & word);
+      forward_dword_next = forward_dword_next | ({32{forward_select[index-1]}} & word);
+    end
+  end
+
+  always_ff @(posedge clk_fab or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      forward_select_q <= '0;
+      forward_awt_q <= '0;
+      forward_dword <= '0;
+    end else begin
+      forward_select_q <= forward_select_next;
+      forward_awt_q <= forward_awt_next;
+      if (forward_start) begin
+        forward_dword <= body[0];
+      end else if (forward_active_q & head_read) begin
+        forward_dword <= forward_dword_next;
+      end
     end
   end
 
@@ -401,6 +433,7 @@ module ax_port
     .wr_data      (egress_data),
     .wr_full      (egress_full),
     .wr_empty     (egress_empty_now),
+    .wr_spare     (),
     .rd_clk       (clk_link),
     .rd_rst_n     (link_rst_n),
     .rd_all_rst_n (link_all_rst_n),
@@ -488,6 +521,7 @@ module ax_port
     .wr_data      (event_word),
     .wr_full      (),
     .wr_empty     (),
+    .wr_spare     (),
     .rd_clk       (clk_fab),
     .rd_rst_n     (fab_rst_n),
     .rd_all_rst_n (fab_all_rst_n),
@@ -524,6 +558,7 @@ module ax_port
     .wr_data      (resp_code),
     .wr_full      (),
     .wr_empty     (),
+    .wr_spare     (),
     .rd_clk       (clk_link),
     .rd_rst_n     (link_rst_n),
     .rd_all_rst_n (link_all_rst_n),
@@ -629,6 +664,7 @@ module ax_port
     .wr_data      (bcast_in_type_q),
     .wr_full      (),
     .wr_empty     (),
+    .wr_spare     (),
     .rd_clk       (clk_fab),
     .rd_rst_n     (fab_rst_n),
     .rd_all_rst_n (fab_all_rst_n),
@@ -642,7 +678,7 @@ module ax_port
 
   assign bcast_valid = ~bcast_in_empty;
 
-  logic       bcast_out_full;
+  logic       bcast_out_spare;
   logic       bcast_out_empty;
   logic [1:0] bcast_out_word;
   logic       bcast_out_valid_q;
@@ -659,8 +695,9 @@ module ax_port
     .wr_clear     (fab_clear_q),
     .wr_en        (bcast_send),
     .wr_data      (bcast_send_type),
-    .wr_full      (bcast_out_full),
+    .wr_full      (),
     .wr_empty     (),
+    .wr_spare     (bcast_out_spare),
     .rd_clk       (clk_link),
     .rd_rst_n     (link_rst_n),
     .rd_all_rst_n (link_all_rst_n),
@@ -672,7 +709,17 @@ module ax_port
     .rd_data      (bcast_out_word)
   );
 
-  assign bcast_send_ready = ~bcast_out_full;
+  // Offer the broadcast buffer only while two entries are free
+  // The answer goes to the broadcast unit, whose send comes back in the same
+  // cycle, so it is registered. With two entries free a cycle earlier, one
+  // is still free for a send in this cycle, whatever was sent in between.
+  always_ff @(posedge clk_fab or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      bcast_send_ready <= 1'b0;
+    end else begin
+      bcast_send_ready <= bcast_out_spare;
+    end
+  end
 
   // Register the broadcast output, zero while not valid
   always_ff @(posedge clk_link or negedge link_rst_n) begin

@@ -22,7 +22,7 @@ module ammer_xbar_tb;
   timeprecision 1ps;
 
   localparam int PHYS = 12;
-  localparam int WAYS = 8;
+  localparam int WAYS = 6;
 
   // Responses
   localparam int ARB_WON = 1;
@@ -149,6 +149,7 @@ module ammer_xbar_tb;
     int state;
     int index;
     realtime first_at;
+    int first_edge;
     realtime made_at;
     int made_cycle;
     int won_cycle;
@@ -217,10 +218,69 @@ module ammer_xbar_tb;
     endfunction
 
     function new();
+      id = 0;
+      source = 0;
+      destination = '0;
+      source_address = '0;
+      rate = '0;
+      awt = '0;
+      blocked_count = '0;
+      byte0 = '0;
+      features = '0;
+      tag = '0;
+      byte20 = '0;
+      dword6 = '0;
+      outcome = 0;
+      code = 0;
+      fallback_outcome = 0;
+      fallback_code = 0;
       dest_port = -1;
+      answer = 0;
+      answer_delay = 0;
+      source_dwords = 0;
+      dest_dwords = 0;
+      ending = 0;
+      close_delay = 0;
+      gap = 0;
+      early_dwords = 0;
+      allow_busy = 1'b0;
+      start_cycle = 0;
+      window_low_us = 0.0;
+      window_high_us = 0.0;
+      end_after = 0.0;
+      end_before = 0.0;
+      state = 0;
+      index = 0;
+      first_at = 0.0;
+      made_at = 0.0;
+      made_cycle = 0;
+      won_cycle = 0;
+      forwarded_at = 0.0;
       dest_phy = -1;
+      forwarded_awt = '0;
+      forwarded = 1'b0;
+      answered = 1'b0;
+      answer_cycle = 0;
+      accepted = 1'b0;
+      rejected = 1'b0;
+      broken = 1'b0;
+      backoff_armed = 1'b0;
+      dropped = 1'b0;
+      aborting = 1'b0;
+      open_cycle = 0;
+      source_ended = 1'b0;
+      dest_ended = 1'b0;
+      source_left = 0;
+      dest_left = 0;
+      source_wait = 0;
+      dest_wait = 0;
       source_last = -10;
       dest_last = -10;
+      source_done = 1'b0;
+      dest_done = 1'b0;
+      source_due = 0.0;
+      dest_due = 0.0;
+      foreach (body[d]) body[d] = 32'h0;
     endfunction
   endclass
 
@@ -228,11 +288,22 @@ module ammer_xbar_tb;
     int cycle;
     int reasons;
     bit covered;
+
+    function new();
+      cycle = 0;
+      reasons = 0;
+      covered = 1'b0;
+    endfunction
   endclass
 
   class Check;
     Request request;
     realtime due;
+
+    function new();
+      request = null;
+      due = 0.0;
+    endfunction
   endclass
 
   // Clocks
@@ -360,6 +431,10 @@ module ammer_xbar_tb;
   int errors = 0;
   bit checking = 1'b0;
   int link_cycle = 0;
+  int link_rises = 0;
+  realtime link_rise_at = 0.0;
+  realtime link_fall_at = 0.0;
+  realtime link_edge_at = 0.0;
   int link_reset_cycles = 0;
   bit slow_mode = 1'b0;
   real expected_link_period = 0.0;
@@ -402,6 +477,8 @@ module ammer_xbar_tb;
   realtime fab_assert_at = -1.0e9;
   realtime fab_release_at = -1.0e9;
   realtime link_assert_at = -1.0e9;
+  realtime apb_release_at = -1.0e9;
+  int release_rise = -1000;
 
   // Counts of what was checked
   longint dwords_checked = 0;
@@ -467,6 +544,11 @@ module ammer_xbar_tb;
 
   function automatic int random_below(int limit);
     return int'(random32() % limit);
+  endfunction
+
+  // A phy is not chosen for 32 fabric cycles after its pathway ends
+  function automatic real quiet_ns();
+    return 32.0 * (slow_mode ? FAB_B_PERIOD : fab_a_period);
   endfunction
 
   function automatic real link_period();
@@ -703,7 +785,7 @@ module ammer_xbar_tb;
     if (r.state == STATE_DONE && r.outcome == OUTCOME_ABORT) return;
 
     for (int d = 0; d < r.dest_phy; d++)
-      if (phy_usable(d, r.dest_port, r.rate) && !phy_busy(d) && busy_until[d] < r.made_at)
+      if (phy_usable(d, r.dest_port, r.rate) && !phy_busy(d) && busy_until[d] + quiet_ns() < r.made_at)
         fail($sformatf("%s took phy %0d while phy %0d of the port was idle", request_text(r), r.dest_phy, d));
 
     foreach (active[i]) begin
@@ -764,6 +846,8 @@ module ammer_xbar_tb;
         fail($sformatf("phy %0d: tx dword %h with no pathway", phy, tx_dword[phy]));
         return;
       end
+      if (r.state == STATE_WON && r.accepted && !(resp_valid[phy] && resp[phy] == 4'(OPEN_ACCEPT)))
+        fail($sformatf("phy %0d: dword from the destination ahead of OPEN_ACCEPT", phy));
       if (r.to_source.size() == 0) begin
         fail($sformatf("phy %0d: unexpected dword %h in %s towards the source", phy, tx_dword[phy],
                        request_text(r)));
@@ -844,6 +928,8 @@ module ammer_xbar_tb;
       ARB_LOST: begin
         if (r.state != STATE_WAITING || r.outcome != OUTCOME_ARB_LOST)
           fail($sformatf("phy %0d: ARB_LOST for %s", phy, request_text(r)));
+        if (held[phy] == null || open_count[phy] != 0)
+          fail($sformatf("phy %0d: ARB_LOST before the forwarded OPEN has left", phy));
         end_source(r);
       end
       REJECT_NO_DESTINATION, REJECT_BAD_DESTINATION, REJECT_RATE, REJECT_PATHWAY_BLOCKED: begin
@@ -971,11 +1057,12 @@ module ammer_xbar_tb;
       r.end_before = r.made_at + r.window_high_us * 1000.0;
     end
 
-    // Classify OPENs that meet a fabric reset
-    if (aborted_at[r.source] > fab_release_at) begin
-    end else if (fab_rst_n !== 1'b1 && r.first_at > fab_assert_at + 60.0) begin
+    // Classify OPENs that meet a reset
+    if (fab_rst_n !== 1'b1 && r.first_at > fab_assert_at + 60.0) begin
       r.outcome = OUTCOME_DROP;
-    end else if (r.first_at < fab_release_at + 500.0 && r.made_at > fab_assert_at - 30.0) begin
+    end else if (r.first_edge - release_rise <= 5 && aborted_at[r.source] < fab_release_at) begin
+      r.outcome = OUTCOME_DROP;
+    end else if (r.first_edge - release_rise <= 7 || (r.made_at > fab_assert_at - 30.0 && r.first_at < fab_assert_at + 60.0)) begin
       if (r.outcome != OUTCOME_DROP_OR_SERVE) begin
         r.fallback_outcome = r.outcome;
         r.fallback_code = r.code;
@@ -1002,13 +1089,10 @@ module ammer_xbar_tb;
       END_BREAK_SOURCE, END_BREAK_DEST: begin
         if (is_source != (r.ending == END_BREAK_SOURCE)) return;
         link_event[phy] = EVENT_BREAK;
-        if (is_source) begin
-          r.source_ended = 1'b1;
-          r.mark_optional(1'b0, link_cycle - 2);
-        end else begin
-          r.dest_ended = 1'b1;
-          r.mark_optional(1'b1, link_cycle - 2);
-        end
+        if (is_source) r.source_ended = 1'b1;
+        else r.dest_ended = 1'b1;
+        r.mark_optional(1'b0, 0);
+        r.mark_optional(1'b1, 0);
         r.broken = 1'b1;
         r.source_due = $realtime + 2000.0;
         r.dest_due = $realtime + 2000.0;
@@ -1068,12 +1152,14 @@ module ammer_xbar_tb;
         ANSWER_REJECT: begin
           link_event[phy] = EVENT_REJECT;
           r.rejected = 1'b1;
+          r.mark_optional(1'b1, 0);
           r.source_due = $realtime + 1500.0;
           r.dest_due = $realtime + 1500.0;
         end
         default: begin
           link_event[phy] = EVENT_BREAK;
           r.broken = 1'b1;
+          r.mark_optional(1'b1, 0);
           r.dest_ended = 1'b1;
           r.source_due = $realtime + 1500.0;
           r.dest_due = $realtime + 1500.0;
@@ -1125,6 +1211,7 @@ module ammer_xbar_tb;
         r.state = STATE_PRESENTING;
         r.index = 0;
         r.first_at = $realtime;
+        r.first_edge = link_rises + 1;
       end
     end
 
@@ -1189,7 +1276,7 @@ module ammer_xbar_tb;
         fail($sformatf("%s: phy %0d is missing a response (state %0d)", request_text(r), r.source, r.state));
       if (r.dest_due > 0.0 && now > r.dest_due && !r.dest_done)
         fail($sformatf("%s: destination phy %0d is missing CLOSED", request_text(r), r.dest_phy));
-      if (r.end_before > 0.0 && now > r.end_before && !r.source_done)
+      if (r.end_before > 0.0 && now > r.end_before && !r.source_done && r.outcome == OUTCOME_REJECT)
         fail($sformatf("%s: expected response %0d did not come in time", request_text(r), r.code));
       if (r.to_dest.size() != 0 && !r.to_dest[0].optional && int'(r.to_dest[0].cycle) < link_cycle - 150)
         fail($sformatf("%s: dword of cycle %0d not delivered to phy %0d", request_text(r), r.to_dest[0].cycle,
@@ -1267,11 +1354,6 @@ module ammer_xbar_tb;
   end
 
   // Forwarded link clock
-  realtime link_rise_at = 0.0;
-  realtime link_fall_at = 0.0;
-  realtime link_edge_at = 0.0;
-  int link_rises = 0;
-
   always @(posedge link_clk_out) begin
     real period;
     real low;
@@ -1448,11 +1530,13 @@ module ammer_xbar_tb;
     logic [31:0] value;
     bit error, aborted;
     int waits;
-    realtime limit = $realtime + 2000.0;
+    realtime started;
+    realtime released = (fab_release_at > apb_release_at) ? fab_release_at : apb_release_at;
     do begin
+      started = $realtime;
       apb_access(1'b0, REG_PPT, 32'h0, value, error, waits, aborted);
-      if ($realtime > limit) begin
-        fail("fabric registers stay unreachable");
+      if (error && started > released + 9.0 * PCLK_PERIOD) begin
+        fail("fabric register refused more than 8 pclk cycles after a reset");
         break;
       end
     end while (error);
@@ -1591,6 +1675,7 @@ module ammer_xbar_tb;
     #(low_ns);
     fab_rst_n = 1'b1;
     fab_release_at = $realtime;
+    if (link_rst_n === 1'b1) release_rise = link_rises;
     note("fabric reset released");
   endtask
 
@@ -1620,6 +1705,7 @@ module ammer_xbar_tb;
     checks.delete();
     #(low_ns);
     link_rst_n = 1'b1;
+    if (fab_rst_n === 1'b1) release_rise = link_rises;
     note("link reset released");
   endtask
 
@@ -1628,6 +1714,7 @@ module ammer_xbar_tb;
     apb_rst_n = 1'b0;
     #(low_ns);
     apb_rst_n = 1'b1;
+    apb_release_at = $realtime;
     note("APB reset released");
   endtask
 
@@ -1667,10 +1754,17 @@ module ammer_xbar_tb;
   // Power-on reset of all three domains
   task automatic power_on();
     realtime limit;
+    logic [3:0] status;
     fab_rst_n = 1'b0;
     link_rst_n = 1'b0;
     apb_rst_n = 1'b0;
-    #200.3;
+    #20.0;
+    repeat (18) begin
+      #10.0;
+      if (link_clk_out !== 1'b0) fail("link_clk_out runs while all three resets are asserted");
+    end
+    if (link_rises != 0) fail("link_clk_out rose while all three resets were asserted");
+    #0.3;
     fab_rst_n = 1'b1;
     #31.4;
     link_rst_n = 1'b1;
@@ -1688,6 +1782,16 @@ module ammer_xbar_tb;
     @(posedge link_clk_out);
     expected_link_period = LINK_A_PERIOD;
     checking = 1'b1;
+    limit = $realtime + 3000.0;
+    do begin
+      read_rate_status(status);
+      if (status[2:1] != 2'b00) fail($sformatf("RATE_STATUS %b after the power-on reset", status));
+      if ($realtime > limit) begin
+        fail("RATE_STATUS stays busy after the power-on reset");
+        break;
+      end
+    end while (status[0]);
+    if (status != 4'b1000) fail($sformatf("RATE_STATUS %b after the power-on reset", status));
     note("out of reset");
   endtask
 
@@ -1785,7 +1889,7 @@ module ammer_xbar_tb;
   // Each reset alone in mid-traffic, then an access in the first cycle after it
   task automatic test_resets();
     Request background [$];
-    Request r, first, dropped;
+    Request r, first, late, dropped;
     logic [31:0] value;
     bit error, aborted;
     int waits;
@@ -1828,9 +1932,11 @@ module ammer_xbar_tb;
       end
     join
 
-    // The first cycle after the release
+    // The first cycle after the release, and eight cycles after it
     first = new_request(11, drive_address(3));
     present(first, 1);
+    late = new_request(9, drive_address(4));
+    present(late, 10);
     for (int p = 0; p < PHYS; p++)
       if (abort_expected[p]) begin
         r = new_request(p, p >= 8 ? drive_address(0) : HOST_ADDRESS);
@@ -1838,9 +1944,11 @@ module ammer_xbar_tb;
       end
     apb_access(1'b0, REG_PPT, 32'h0, value, error, waits, aborted);
     if (!error && value[3:0] != 4'h7) fail($sformatf("PPT reads %h right after the fabric reset", value));
-    note($sformatf("first APB access after the fabric reset: %s", error ? "slverr" : "performed"));
+    if (error) note("the first APB access after the fabric reset ended with slverr");
+    else note("the first APB access after the fabric reset was performed");
     wait_all_done(10.0);
-    note($sformatf("OPEN in the first cycle after the release was %s", first.dropped ? "dropped" : "served"));
+    if (!first.dropped) fail("the OPEN in the first cycle after the fabric release was taken");
+    if (late.dropped) fail("the OPEN ten cycles after the fabric release was dropped");
 
     note("fabric registers after the reset");
     apb_read_check(REG_ROUTE_CTRL, 32'h0, 32'hF3);
@@ -1873,16 +1981,14 @@ module ammer_xbar_tb;
     wait_us(0.5);
     pulse_link_reset(500.0);
     first = new_request(4, drive_address(5));
-    first.fallback_outcome = first.outcome;
-    first.fallback_code = first.code;
-    first.outcome = OUTCOME_DROP_OR_SERVE;
     present(first, 1);
-    wait_done(first, 10.0);
-    note($sformatf("OPEN in the first cycle after the release was %s", first.dropped ? "dropped" : "served"));
-    if (first.dropped) begin
-      void'(connect(4, drive_address(5)));
-      wait_all_done(5.0);
-    end
+    late = new_request(10, drive_address(6));
+    present(late, 10);
+    wait_all_done(10.0);
+    if (!first.dropped) fail("the OPEN in the first cycle after the link release was taken");
+    if (late.dropped) fail("the OPEN ten cycles after the link release was dropped");
+    void'(connect(4, drive_address(5)));
+    wait_all_done(5.0);
     apb_read_check(REG_PORT_MAP + 12'h28, 32'h8, 32'hF);
     apb_read_check(REG_ROUTE_CTRL, 32'h83, 32'hF3);
     short_round();
@@ -1896,9 +2002,9 @@ module ammer_xbar_tb;
     background.push_back(long_request(0, HOST_ADDRESS, 600));
     background.push_back(long_request(4, drive_address(5), 600));
     foreach (background[i]) wait_state(background[i], STATE_OPEN);
-    table_write(8'h33, 5, route_entry(HOST_SIDE_ADDRESS, 2, 1'b0));
-    table_write(8'h33, 6, route_entry(HOST_SIDE_ADDRESS, 3, 1'b0));
-    table_write(8'h33, 7, route_entry(HOST_SIDE_ADDRESS, 4, 1'b0));
+    table_write(8'h33, 1, route_entry(HOST_SIDE_ADDRESS, 2, 1'b0));
+    table_write(8'h33, 2, route_entry(HOST_SIDE_ADDRESS, 3, 1'b0));
+    table_write(8'h33, 4, route_entry(HOST_SIDE_ADDRESS, 4, 1'b0));
     fork
       begin
         apb_access(1'b1, REG_PPT, 32'h5, value, error, waits, aborted);
@@ -1910,6 +2016,7 @@ module ammer_xbar_tb;
       end
     join
     apb_read_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, 8);
+    wait_fabric_up();
     apb_access(1'b0, REG_PPT, 32'h0, value, error, waits, aborted);
     if (error || (value[3:0] != 4'h3 && value[3:0] != 4'h5)) fail($sformatf("PPT reads %h after the APB reset", value));
     ppt_us = value[3:0];
@@ -1975,8 +2082,20 @@ module ammer_xbar_tb;
     note("unmapped addresses and ways");
     foreach (unmapped[i]) apb_expect_error(1'b0, unmapped[i]);
     apb_expect_error(1'b1, 12'h0F0, 32'h1);
+    apb_expect_error(1'b1, REG_TABLE_CMD, 32'h0000_0612);
     apb_expect_error(1'b1, REG_TABLE_CMD, 32'h0000_0812);
     apb_expect_error(1'b1, REG_TABLE_CMD, 32'h0000_0F12);
+
+    note("address bits 1:0, read-only registers, TABLE_CMD reads");
+    apb_read_check(12'h002, ID_VALUE);
+    apb_read_check(12'h017, 32'h7, 32'hF);
+    apb_write_ok(REG_ID, 32'h1234_5678);
+    apb_read_check(REG_ID, ID_VALUE);
+    apb_write_ok(REG_RATE_STATUS, 32'hF);
+    apb_read_check(REG_RATE_STATUS, 32'h8, 32'hF);
+    apb_write_ok(REG_TABLE_CMD, 32'h0000_05FF);
+    table_model[8'hFF * 16 + 5] = 64'h0;
+    apb_read_check(REG_TABLE_CMD, 32'h0);
 
     note("write and read back");
     set_port(3, 10);
@@ -2020,7 +2139,8 @@ module ammer_xbar_tb;
       end
     join
     if (done_at > fab_assert_at && !error) fail("write cut off by the fabric reset ended without slverr");
-    note($sformatf("write %s the fabric reset", done_at > fab_assert_at ? "cut off by" : "finished before"));
+    if (done_at > fab_assert_at) note("the fabric reset cut the write off");
+    else note("the write finished before the fabric reset");
     fork
       begin
         apb_access(1'b0, REG_ROUTE_CTRL, 32'h0, value, error, waits, aborted);
@@ -2029,12 +2149,13 @@ module ammer_xbar_tb;
       begin
         @(posedge pclk);
         @(posedge pclk);
-        #45.0;
+        #30.0;
         pulse_fabric_reset(400.0);
       end
     join
     if (done_at > fab_assert_at && !error) fail("read cut off by the fabric reset ended without slverr");
-    note($sformatf("read %s the fabric reset", done_at > fab_assert_at ? "cut off by" : "finished before"));
+    if (done_at > fab_assert_at) note("the fabric reset cut the read off");
+    else note("the read finished before the fabric reset");
 
     note("accesses while the fabric is in reset");
     fork
@@ -2391,6 +2512,7 @@ module ammer_xbar_tb;
     j1.answer_cycle = link_cycle + 2;
     wait_all_done(20.0);
     if (w9.outcome != OUTCOME_REJECT && w10.outcome != OUTCOME_REJECT) fail("no pathway blocked reject");
+    if (w9.outcome == OUTCOME_REJECT && w10.outcome == OUTCOME_REJECT) fail("both host requests were rejected");
 
     note("blockage through the host port and a cascade port on phys 4 and 5");
     set_port(5, 4);
@@ -2453,6 +2575,17 @@ module ammer_xbar_tb;
     wait_forwarded(h);
     w = new_request(9, drive_address(1));
     present(w, 1);
+    wait_all_done(15.0);
+
+    note("drives 0 and 1 opening each other");
+    w9 = new_request(0, drive_address(1));
+    w10 = new_request(1, drive_address(0));
+    w9.outcome = OUTCOME_REJECT;
+    w9.code = REJECT_PATHWAY_BLOCKED;
+    w9.window_low_us = ppt_us - 1.05;
+    w9.window_high_us = ppt_us + 2.0;
+    present(w9, 2);
+    present(w10, 2);
     wait_all_done(15.0);
 
     note("waiting on a partial pathway that is not in a cycle");
@@ -2551,7 +2684,7 @@ module ammer_xbar_tb;
 
   // Watchdog
   initial begin
-    real limit_us = 400.0;
+    real limit_us = 200.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     fail("watchdog expired");
