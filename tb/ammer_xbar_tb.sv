@@ -2742,6 +2742,72 @@ module ammer_xbar_tb;
       held_drive.answer = ANSWER_ACCEPT;
       held_drive.answer_cycle = link_cycle + 2;
       wait_all_done(10.0);
+
+      note("a cycle that forms while a search runs");
+      set_ppt(1);
+      link_ready[10] = 1'b0;
+      link_ready[11] = 1'b0;
+      wait_cycles(10);
+      for (int round = 0; round < 4; round++) blockage_race(round);
+      link_ready[10] = 1'b1;
+      link_ready[11] = 1'b1;
+      set_ppt(3);
+    endtask
+
+    // Cycle that forms while a search runs
+    // Drive 0 opens the host while host phy 9 opens drive 0, with phys 10
+    // and 11 down and phy 8 in a connection. Only when that connection
+    // closes and drive 0 takes phy 8 do the two form a cycle. A forward
+    // from drive 6 to drive 7 starts a search just before, and the close is
+    // moved 6 link cycles later in each round, so drive 0's new pathway
+    // changes a phy of that search at a different step.
+    static task blockage_race(int round);
+      Request busy, host, drive, other;
+      realtime won_at;
+
+      // Open the connection on phy 8
+      busy = new_request(5, HOST_ADDRESS);
+      busy.source_dwords = 4;
+      busy.dest_dwords = 4;
+      busy.close_delay = 1000000;
+      present(busy);
+      wait_state(busy, STATE_OPEN);
+      if (busy.dest_phy != 8) fail($sformatf("round %0d: drive 5 went out on phy %0d", round, busy.dest_phy));
+
+      // Make drive 0 and host phy 9 open each other
+      drive = new_request(0, HOST_ADDRESS);
+      drive.answer = ANSWER_HOLD;
+      host = new_request(9, drive_address(0));
+      host.outcome = OUTCOME_REJECT;
+      host.code = REJECT_PATHWAY_BLOCKED;
+      present(drive, 2);
+      present(host, 2);
+      wait_state(drive, STATE_WAITING);
+      wait_us(ppt_us + 2.0);
+
+      // Start a search, then close the connection into it
+      other = new_request(6, drive_address(7));
+      other.answer = ANSWER_HOLD;
+      present(other);
+      wait_cycles(6 * round);
+      busy.source_wait = 0;
+      busy.dest_wait = 0;
+
+      // Expect the reject once drive 0 holds phy 8
+      wait_state(drive, STATE_WON);
+      won_at = $realtime;
+      wait_forwarded(drive);
+      if (drive.dest_phy != 8) fail($sformatf("round %0d: drive 0 went out on phy %0d", round, drive.dest_phy));
+      while (!host.source_done && $realtime < won_at + (ppt_us + 2.0) * 1000.0) #20.0;
+      if (host.source_done) note($sformatf("round %0d: phy 9 rejected", round));
+      else fail($sformatf("round %0d: host phy 9 still waits %0.1f us after the cycle formed", round, ppt_us + 2.0));
+
+      // Release the held pathways
+      drive.answer = ANSWER_ACCEPT;
+      drive.answer_cycle = link_cycle + 2;
+      other.answer = ANSWER_ACCEPT;
+      other.answer_cycle = link_cycle + 2;
+      wait_all_done(15.0);
     endtask
 
     // Broadcast fan-out
@@ -2793,6 +2859,11 @@ module ammer_xbar_tb;
         for (int kind = 0; kind < 4; kind++) broadcast(4 * group + kind, kind);
         wait_us(1.5);
       end
+
+      note("broadcasts on every phy in every cycle");
+      for (int step = 0; step < 16; step++)
+        for (int source = 0; source < PHYS; source++) broadcast(source, (source + step) % 4, 1 + step);
+      wait_us(2.0);
     endtask
 
     // Every OPEN field forwarded
