@@ -103,5 +103,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 # minutes, on the last two overflowing edges.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Antennas are repaired on the detailed wires by a loop of its own, which
+# fails if faults remain, in place of the stock loop
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/detail_route_antennas.tcl
+
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -5,11 +5,17 @@ load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires and read them back, as the final report does
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_before.spef
-read_spef $::env(RESULTS_DIR)/eco_before.spef
+# Read the sign-off run's parasitics of each corner where they are given,
+# else extract the routed wires at nominal RC for both
+if { [info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)] } {
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco_before.spef
+  read_spef $::env(RESULTS_DIR)/eco_before.spef
+}
 puts "ECO: slack before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

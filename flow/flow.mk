@@ -111,7 +111,7 @@ check-overflow: $(FLOW_RESULTS)/5_1_grt.odb
 	  | tee /dev/stderr | grep -qE "/ +0$$"
 
 # Detailed routing and fill cells
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb | check-overflow
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call stamp,5_2,$(FLOW_HOOKS)/detail_route_antennas.tcl) | check-overflow
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final reports and GDS

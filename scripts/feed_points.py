@@ -89,7 +89,7 @@ def main():
     table = ("# Supply feed points\n"
              "# Where the chip's TopMetal2 straps (each net every 151.2 um) cross the\n"
              f"# TopMetal1 stripes, for the core of {width:.2f} x {height:.2f} um, written by\n"
-             "# scripts/feed_points.py from the routed database\n"
+             "# scripts/feed_points.py from the database's grid\n"
              "[power]\n" + "\n".join(blocks) + "\n")
     if "# Supply feed points" not in text:
         sys.exit(f"feed: no power table in {args.config}")

@@ -88,8 +88,8 @@ reason = "The flow replaces every flop by its scan twin after the floorplan and 
 
 # Supply feed points
 # Where the chip's TopMetal2 straps (each net every 151.2 um) cross the
-# TopMetal1 stripes, for the core of 2290.08 x 1761.48 um, written by
-# scripts/feed_points.py from the routed database
+# TopMetal1 stripes, for the core of 2314.56 x 1780.38 um, written by
+# scripts/feed_points.py from the database's grid
 [power]
 sources.VDD = [
   ["TopMetal1", 57.96, 60.48], ["TopMetal1", 108.36, 60.48], ["TopMetal1", 158.76, 60.48], ["TopMetal1", 209.16, 60.48], ["TopMetal1", 259.56, 60.48],
@@ -101,6 +101,7 @@ sources.VDD = [
   ["TopMetal1", 1569.96, 60.48], ["TopMetal1", 1620.36, 60.48], ["TopMetal1", 1670.76, 60.48], ["TopMetal1", 1721.16, 60.48], ["TopMetal1", 1771.56, 60.48],
   ["TopMetal1", 1821.96, 60.48], ["TopMetal1", 1872.36, 60.48], ["TopMetal1", 1922.76, 60.48], ["TopMetal1", 1973.16, 60.48], ["TopMetal1", 2023.56, 60.48],
   ["TopMetal1", 2073.96, 60.48], ["TopMetal1", 2124.36, 60.48], ["TopMetal1", 2174.76, 60.48], ["TopMetal1", 2225.16, 60.48], ["TopMetal1", 2275.56, 60.48],
+  ["TopMetal1", 2325.96, 60.48],
   ["TopMetal1", 57.96, 211.68], ["TopMetal1", 108.36, 211.68], ["TopMetal1", 158.76, 211.68], ["TopMetal1", 209.16, 211.68], ["TopMetal1", 259.56, 211.68],
   ["TopMetal1", 309.96, 211.68], ["TopMetal1", 360.36, 211.68], ["TopMetal1", 410.76, 211.68], ["TopMetal1", 461.16, 211.68], ["TopMetal1", 511.56, 211.68],
   ["TopMetal1", 561.96, 211.68], ["TopMetal1", 612.36, 211.68], ["TopMetal1", 662.76, 211.68], ["TopMetal1", 713.16, 211.68], ["TopMetal1", 763.56, 211.68],
@@ -110,6 +111,7 @@ sources.VDD = [
   ["TopMetal1", 1569.96, 211.68], ["TopMetal1", 1620.36, 211.68], ["TopMetal1", 1670.76, 211.68], ["TopMetal1", 1721.16, 211.68], ["TopMetal1", 1771.56, 211.68],
   ["TopMetal1", 1821.96, 211.68], ["TopMetal1", 1872.36, 211.68], ["TopMetal1", 1922.76, 211.68], ["TopMetal1", 1973.16, 211.68], ["TopMetal1", 2023.56, 211.68],
   ["TopMetal1", 2073.96, 211.68], ["TopMetal1", 2124.36, 211.68], ["TopMetal1", 2174.76, 211.68], ["TopMetal1", 2225.16, 211.68], ["TopMetal1", 2275.56, 211.68],
+  ["TopMetal1", 2325.96, 211.68],
   ["TopMetal1", 57.96, 362.88], ["TopMetal1", 108.36, 362.88], ["TopMetal1", 158.76, 362.88], ["TopMetal1", 209.16, 362.88], ["TopMetal1", 259.56, 362.88],
   ["TopMetal1", 309.96, 362.88], ["TopMetal1", 360.36, 362.88], ["TopMetal1", 410.76, 362.88], ["TopMetal1", 461.16, 362.88], ["TopMetal1", 511.56, 362.88],
   ["TopMetal1", 561.96, 362.88], ["TopMetal1", 612.36, 362.88], ["TopMetal1", 662.76, 362.88], ["TopMetal1", 713.16, 362.88], ["TopMetal1", 763.56, 362.88],
@@ -119,6 +121,7 @@ sources.VDD = [
   ["TopMetal1", 1569.96, 362.88], ["TopMetal1", 1620.36, 362.88], ["TopMetal1", 1670.76, 362.88], ["TopMetal1", 1721.16, 362.88], ["TopMetal1", 1771.56, 362.88],
   ["TopMetal1", 1821.96, 362.88], ["TopMetal1", 1872.36, 362.88], ["TopMetal1", 1922.76, 362.88], ["TopMetal1", 1973.16, 362.88], ["TopMetal1", 2023.56, 362.88],
   ["TopMetal1", 2073.96, 362.88], ["TopMetal1", 2124.36, 362.88], ["TopMetal1", 2174.76, 362.88], ["TopMetal1", 2225.16, 362.88], ["TopMetal1", 2275.56, 362.88],
+  ["TopMetal1", 2325.96, 362.88],
   ["TopMetal1", 57.96, 514.08], ["TopMetal1", 108.36, 514.08], ["TopMetal1", 158.76, 514.08], ["TopMetal1", 209.16, 514.08], ["TopMetal1", 259.56, 514.08],
   ["TopMetal1", 309.96, 514.08], ["TopMetal1", 360.36, 514.08], ["TopMetal1", 410.76, 514.08], ["TopMetal1", 461.16, 514.08], ["TopMetal1", 511.56, 514.08],
   ["TopMetal1", 561.96, 514.08], ["TopMetal1", 612.36, 514.08], ["TopMetal1", 662.76, 514.08], ["TopMetal1", 713.16, 514.08], ["TopMetal1", 763.56, 514.08],
@@ -128,6 +131,7 @@ sources.VDD = [
   ["TopMetal1", 1569.96, 514.08], ["TopMetal1", 1620.36, 514.08], ["TopMetal1", 1670.76, 514.08], ["TopMetal1", 1721.16, 514.08], ["TopMetal1", 1771.56, 514.08],
   ["TopMetal1", 1821.96, 514.08], ["TopMetal1", 1872.36, 514.08], ["TopMetal1", 1922.76, 514.08], ["TopMetal1", 1973.16, 514.08], ["TopMetal1", 2023.56, 514.08],
   ["TopMetal1", 2073.96, 514.08], ["TopMetal1", 2124.36, 514.08], ["TopMetal1", 2174.76, 514.08], ["TopMetal1", 2225.16, 514.08], ["TopMetal1", 2275.56, 514.08],
+  ["TopMetal1", 2325.96, 514.08],
   ["TopMetal1", 57.96, 665.28], ["TopMetal1", 108.36, 665.28], ["TopMetal1", 158.76, 665.28], ["TopMetal1", 209.16, 665.28], ["TopMetal1", 259.56, 665.28],
   ["TopMetal1", 309.96, 665.28], ["TopMetal1", 360.36, 665.28], ["TopMetal1", 410.76, 665.28], ["TopMetal1", 461.16, 665.28], ["TopMetal1", 511.56, 665.28],
   ["TopMetal1", 561.96, 665.28], ["TopMetal1", 612.36, 665.28], ["TopMetal1", 662.76, 665.28], ["TopMetal1", 713.16, 665.28], ["TopMetal1", 763.56, 665.28],
@@ -137,6 +141,7 @@ sources.VDD = [
   ["TopMetal1", 1569.96, 665.28], ["TopMetal1", 1620.36, 665.28], ["TopMetal1", 1670.76, 665.28], ["TopMetal1", 1721.16, 665.28], ["TopMetal1", 1771.56, 665.28],
   ["TopMetal1", 1821.96, 665.28], ["TopMetal1", 1872.36, 665.28], ["TopMetal1", 1922.76, 665.28], ["TopMetal1", 1973.16, 665.28], ["TopMetal1", 2023.56, 665.28],
   ["TopMetal1", 2073.96, 665.28], ["TopMetal1", 2124.36, 665.28], ["TopMetal1", 2174.76, 665.28], ["TopMetal1", 2225.16, 665.28], ["TopMetal1", 2275.56, 665.28],
+  ["TopMetal1", 2325.96, 665.28],
   ["TopMetal1", 57.96, 816.48], ["TopMetal1", 108.36, 816.48], ["TopMetal1", 158.76, 816.48], ["TopMetal1", 209.16, 816.48], ["TopMetal1", 259.56, 816.48],
   ["TopMetal1", 309.96, 816.48], ["TopMetal1", 360.36, 816.48], ["TopMetal1", 410.76, 816.48], ["TopMetal1", 461.16, 816.48], ["TopMetal1", 511.56, 816.48],
   ["TopMetal1", 561.96, 816.48], ["TopMetal1", 612.36, 816.48], ["TopMetal1", 662.76, 816.48], ["TopMetal1", 713.16, 816.48], ["TopMetal1", 763.56, 816.48],
@@ -146,6 +151,7 @@ sources.VDD = [
   ["TopMetal1", 1569.96, 816.48], ["TopMetal1", 1620.36, 816.48], ["TopMetal1", 1670.76, 816.48], ["TopMetal1", 1721.16, 816.48], ["TopMetal1", 1771.56, 816.48],
   ["TopMetal1", 1821.96, 816.48], ["TopMetal1", 1872.36, 816.48], ["TopMetal1", 1922.76, 816.48], ["TopMetal1", 1973.16, 816.48], ["TopMetal1", 2023.56, 816.48],
   ["TopMetal1", 2073.96, 816.48], ["TopMetal1", 2124.36, 816.48], ["TopMetal1", 2174.76, 816.48], ["TopMetal1", 2225.16, 816.48], ["TopMetal1", 2275.56, 816.48],
+  ["TopMetal1", 2325.96, 816.48],
   ["TopMetal1", 57.96, 967.68], ["TopMetal1", 108.36, 967.68], ["TopMetal1", 158.76, 967.68], ["TopMetal1", 209.16, 967.68], ["TopMetal1", 259.56, 967.68],
   ["TopMetal1", 309.96, 967.68], ["TopMetal1", 360.36, 967.68], ["TopMetal1", 410.76, 967.68], ["TopMetal1", 461.16, 967.68], ["TopMetal1", 511.56, 967.68],
   ["TopMetal1", 561.96, 967.68], ["TopMetal1", 612.36, 967.68], ["TopMetal1", 662.76, 967.68], ["TopMetal1", 713.16, 967.68], ["TopMetal1", 763.56, 967.68],
@@ -155,6 +161,7 @@ sources.VDD = [
   ["TopMetal1", 1569.96, 967.68], ["TopMetal1", 1620.36, 967.68], ["TopMetal1", 1670.76, 967.68], ["TopMetal1", 1721.16, 967.68], ["TopMetal1", 1771.56, 967.68],
   ["TopMetal1", 1821.96, 967.68], ["TopMetal1", 1872.36, 967.68], ["TopMetal1", 1922.76, 967.68], ["TopMetal1", 1973.16, 967.68], ["TopMetal1", 2023.56, 967.68],
   ["TopMetal1", 2073.96, 967.68], ["TopMetal1", 2124.36, 967.68], ["TopMetal1", 2174.76, 967.68], ["TopMetal1", 2225.16, 967.68], ["TopMetal1", 2275.56, 967.68],
+  ["TopMetal1", 2325.96, 967.68],
   ["TopMetal1", 57.96, 1118.88], ["TopMetal1", 108.36, 1118.88], ["TopMetal1", 158.76, 1118.88], ["TopMetal1", 209.16, 1118.88], ["TopMetal1", 259.56, 1118.88],
   ["TopMetal1", 309.96, 1118.88], ["TopMetal1", 360.36, 1118.88], ["TopMetal1", 410.76, 1118.88], ["TopMetal1", 461.16, 1118.88], ["TopMetal1", 511.56, 1118.88],
   ["TopMetal1", 561.96, 1118.88], ["TopMetal1", 612.36, 1118.88], ["TopMetal1", 662.76, 1118.88], ["TopMetal1", 713.16, 1118.88], ["TopMetal1", 763.56, 1118.88],
@@ -164,6 +171,7 @@ sources.VDD = [
   ["TopMetal1", 1569.96, 1118.88], ["TopMetal1", 1620.36, 1118.88], ["TopMetal1", 1670.76, 1118.88], ["TopMetal1", 1721.16, 1118.88], ["TopMetal1", 1771.56, 1118.88],
   ["TopMetal1", 1821.96, 1118.88], ["TopMetal1", 1872.36, 1118.88], ["TopMetal1", 1922.76, 1118.88], ["TopMetal1", 1973.16, 1118.88], ["TopMetal1", 2023.56, 1118.88],
   ["TopMetal1", 2073.96, 1118.88], ["TopMetal1", 2124.36, 1118.88], ["TopMetal1", 2174.76, 1118.88], ["TopMetal1", 2225.16, 1118.88], ["TopMetal1", 2275.56, 1118.88],
+  ["TopMetal1", 2325.96, 1118.88],
   ["TopMetal1", 57.96, 1270.08], ["TopMetal1", 108.36, 1270.08], ["TopMetal1", 158.76, 1270.08], ["TopMetal1", 209.16, 1270.08], ["TopMetal1", 259.56, 1270.08],
   ["TopMetal1", 309.96, 1270.08], ["TopMetal1", 360.36, 1270.08], ["TopMetal1", 410.76, 1270.08], ["TopMetal1", 461.16, 1270.08], ["TopMetal1", 511.56, 1270.08],
   ["TopMetal1", 561.96, 1270.08], ["TopMetal1", 612.36, 1270.08], ["TopMetal1", 662.76, 1270.08], ["TopMetal1", 713.16, 1270.08], ["TopMetal1", 763.56, 1270.08],
@@ -173,6 +181,7 @@ sources.VDD = [
   ["TopMetal1", 1569.96, 1270.08], ["TopMetal1", 1620.36, 1270.08], ["TopMetal1", 1670.76, 1270.08], ["TopMetal1", 1721.16, 1270.08], ["TopMetal1", 1771.56, 1270.08],
   ["TopMetal1", 1821.96, 1270.08], ["TopMetal1", 1872.36, 1270.08], ["TopMetal1", 1922.76, 1270.08], ["TopMetal1", 1973.16, 1270.08], ["TopMetal1", 2023.56, 1270.08],
   ["TopMetal1", 2073.96, 1270.08], ["TopMetal1", 2124.36, 1270.08], ["TopMetal1", 2174.76, 1270.08], ["TopMetal1", 2225.16, 1270.08], ["TopMetal1", 2275.56, 1270.08],
+  ["TopMetal1", 2325.96, 1270.08],
   ["TopMetal1", 57.96, 1421.28], ["TopMetal1", 108.36, 1421.28], ["TopMetal1", 158.76, 1421.28], ["TopMetal1", 209.16, 1421.28], ["TopMetal1", 259.56, 1421.28],
   ["TopMetal1", 309.96, 1421.28], ["TopMetal1", 360.36, 1421.28], ["TopMetal1", 410.76, 1421.28], ["TopMetal1", 461.16, 1421.28], ["TopMetal1", 511.56, 1421.28],
   ["TopMetal1", 561.96, 1421.28], ["TopMetal1", 612.36, 1421.28], ["TopMetal1", 662.76, 1421.28], ["TopMetal1", 713.16, 1421.28], ["TopMetal1", 763.56, 1421.28],
@@ -182,6 +191,7 @@ sources.VDD = [
   ["TopMetal1", 1569.96, 1421.28], ["TopMetal1", 1620.36, 1421.28], ["TopMetal1", 1670.76, 1421.28], ["TopMetal1", 1721.16, 1421.28], ["TopMetal1", 1771.56, 1421.28],
   ["TopMetal1", 1821.96, 1421.28], ["TopMetal1", 1872.36, 1421.28], ["TopMetal1", 1922.76, 1421.28], ["TopMetal1", 1973.16, 1421.28], ["TopMetal1", 2023.56, 1421.28],
   ["TopMetal1", 2073.96, 1421.28], ["TopMetal1", 2124.36, 1421.28], ["TopMetal1", 2174.76, 1421.28], ["TopMetal1", 2225.16, 1421.28], ["TopMetal1", 2275.56, 1421.28],
+  ["TopMetal1", 2325.96, 1421.28],
   ["TopMetal1", 57.96, 1572.48], ["TopMetal1", 108.36, 1572.48], ["TopMetal1", 158.76, 1572.48], ["TopMetal1", 209.16, 1572.48], ["TopMetal1", 259.56, 1572.48],
   ["TopMetal1", 309.96, 1572.48], ["TopMetal1", 360.36, 1572.48], ["TopMetal1", 410.76, 1572.48], ["TopMetal1", 461.16, 1572.48], ["TopMetal1", 511.56, 1572.48],
   ["TopMetal1", 561.96, 1572.48], ["TopMetal1", 612.36, 1572.48], ["TopMetal1", 662.76, 1572.48], ["TopMetal1", 713.16, 1572.48], ["TopMetal1", 763.56, 1572.48],
@@ -191,6 +201,7 @@ sources.VDD = [
   ["TopMetal1", 1569.96, 1572.48], ["TopMetal1", 1620.36, 1572.48], ["TopMetal1", 1670.76, 1572.48], ["TopMetal1", 1721.16, 1572.48], ["TopMetal1", 1771.56, 1572.48],
   ["TopMetal1", 1821.96, 1572.48], ["TopMetal1", 1872.36, 1572.48], ["TopMetal1", 1922.76, 1572.48], ["TopMetal1", 1973.16, 1572.48], ["TopMetal1", 2023.56, 1572.48],
   ["TopMetal1", 2073.96, 1572.48], ["TopMetal1", 2124.36, 1572.48], ["TopMetal1", 2174.76, 1572.48], ["TopMetal1", 2225.16, 1572.48], ["TopMetal1", 2275.56, 1572.48],
+  ["TopMetal1", 2325.96, 1572.48],
   ["TopMetal1", 57.96, 1723.68], ["TopMetal1", 108.36, 1723.68], ["TopMetal1", 158.76, 1723.68], ["TopMetal1", 209.16, 1723.68], ["TopMetal1", 259.56, 1723.68],
   ["TopMetal1", 309.96, 1723.68], ["TopMetal1", 360.36, 1723.68], ["TopMetal1", 410.76, 1723.68], ["TopMetal1", 461.16, 1723.68], ["TopMetal1", 511.56, 1723.68],
   ["TopMetal1", 561.96, 1723.68], ["TopMetal1", 612.36, 1723.68], ["TopMetal1", 662.76, 1723.68], ["TopMetal1", 713.16, 1723.68], ["TopMetal1", 763.56, 1723.68],
@@ -199,7 +210,8 @@ sources.VDD = [
   ["TopMetal1", 1317.96, 1723.68], ["TopMetal1", 1368.36, 1723.68], ["TopMetal1", 1418.76, 1723.68], ["TopMetal1", 1469.16, 1723.68], ["TopMetal1", 1519.56, 1723.68],
   ["TopMetal1", 1569.96, 1723.68], ["TopMetal1", 1620.36, 1723.68], ["TopMetal1", 1670.76, 1723.68], ["TopMetal1", 1721.16, 1723.68], ["TopMetal1", 1771.56, 1723.68],
   ["TopMetal1", 1821.96, 1723.68], ["TopMetal1", 1872.36, 1723.68], ["TopMetal1", 1922.76, 1723.68], ["TopMetal1", 1973.16, 1723.68], ["TopMetal1", 2023.56, 1723.68],
-  ["TopMetal1", 2073.96, 1723.68], ["TopMetal1", 2124.36, 1723.68], ["TopMetal1", 2174.76, 1723.68], ["TopMetal1", 2225.16, 1723.68], ["TopMetal1", 2275.56, 1723.68]
+  ["TopMetal1", 2073.96, 1723.68], ["TopMetal1", 2124.36, 1723.68], ["TopMetal1", 2174.76, 1723.68], ["TopMetal1", 2225.16, 1723.68], ["TopMetal1", 2275.56, 1723.68],
+  ["TopMetal1", 2325.96, 1723.68]
 ]
 sources.VSS = [
   ["TopMetal1", 32.76, 136.08], ["TopMetal1", 83.16, 136.08], ["TopMetal1", 133.56, 136.08], ["TopMetal1", 183.96, 136.08], ["TopMetal1", 234.36, 136.08],
@@ -311,5 +323,15 @@ sources.VSS = [
   ["TopMetal1", 1544.76, 1648.08], ["TopMetal1", 1595.16, 1648.08], ["TopMetal1", 1645.56, 1648.08], ["TopMetal1", 1695.96, 1648.08], ["TopMetal1", 1746.36, 1648.08],
   ["TopMetal1", 1796.76, 1648.08], ["TopMetal1", 1847.16, 1648.08], ["TopMetal1", 1897.56, 1648.08], ["TopMetal1", 1947.96, 1648.08], ["TopMetal1", 1998.36, 1648.08],
   ["TopMetal1", 2048.76, 1648.08], ["TopMetal1", 2099.16, 1648.08], ["TopMetal1", 2149.56, 1648.08], ["TopMetal1", 2199.96, 1648.08], ["TopMetal1", 2250.36, 1648.08],
-  ["TopMetal1", 2300.76, 1648.08]
+  ["TopMetal1", 2300.76, 1648.08],
+  ["TopMetal1", 32.76, 1799.28], ["TopMetal1", 83.16, 1799.28], ["TopMetal1", 133.56, 1799.28], ["TopMetal1", 183.96, 1799.28], ["TopMetal1", 234.36, 1799.28],
+  ["TopMetal1", 284.76, 1799.28], ["TopMetal1", 335.16, 1799.28], ["TopMetal1", 385.56, 1799.28], ["TopMetal1", 435.96, 1799.28], ["TopMetal1", 486.36, 1799.28],
+  ["TopMetal1", 536.76, 1799.28], ["TopMetal1", 587.16, 1799.28], ["TopMetal1", 637.56, 1799.28], ["TopMetal1", 687.96, 1799.28], ["TopMetal1", 738.36, 1799.28],
+  ["TopMetal1", 788.76, 1799.28], ["TopMetal1", 839.16, 1799.28], ["TopMetal1", 889.56, 1799.28], ["TopMetal1", 939.96, 1799.28], ["TopMetal1", 990.36, 1799.28],
+  ["TopMetal1", 1040.76, 1799.28], ["TopMetal1", 1091.16, 1799.28], ["TopMetal1", 1141.56, 1799.28], ["TopMetal1", 1191.96, 1799.28], ["TopMetal1", 1242.36, 1799.28],
+  ["TopMetal1", 1292.76, 1799.28], ["TopMetal1", 1343.16, 1799.28], ["TopMetal1", 1393.56, 1799.28], ["TopMetal1", 1443.96, 1799.28], ["TopMetal1", 1494.36, 1799.28],
+  ["TopMetal1", 1544.76, 1799.28], ["TopMetal1", 1595.16, 1799.28], ["TopMetal1", 1645.56, 1799.28], ["TopMetal1", 1695.96, 1799.28], ["TopMetal1", 1746.36, 1799.28],
+  ["TopMetal1", 1796.76, 1799.28], ["TopMetal1", 1847.16, 1799.28], ["TopMetal1", 1897.56, 1799.28], ["TopMetal1", 1947.96, 1799.28], ["TopMetal1", 1998.36, 1799.28],
+  ["TopMetal1", 2048.76, 1799.28], ["TopMetal1", 2099.16, 1799.28], ["TopMetal1", 2149.56, 1799.28], ["TopMetal1", 2199.96, 1799.28], ["TopMetal1", 2250.36, 1799.28],
+  ["TopMetal1", 2300.76, 1799.28]
 ]
