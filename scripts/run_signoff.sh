@@ -42,7 +42,7 @@ check signoff signoff run "$config" -j "$jobs" --out "$out"
 check scan-shift bash tests/run_scan_shift.sh "$final_odb"
 check fourstate bash tests/run_fourstate.sh
 check clock-trees python3 scripts/clock_tree_figures.py --odb "$final_odb" --jobs 2 \
-  --spef slow="$out/parasitics/slow.spef" fast="$out/parasitics/fast.spef"
+  --spef slow="$out/parasitics/slow_1p08V_125C.spef" fast="$out/parasitics/fast_1p32V_m40C.spef"
 check rate-switch bash tests/run_rate_switch.sh
 check floorplan python3 scripts/check_floorplan.py --odb "$results/3_3_place_gp.odb" --config flow/config.mk
 

@@ -46,8 +46,8 @@ reason = "Request and acknowledge toggles of the OPEN channels and of the APB ch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.alive_a_q*", "*.alive_b_q*", "*.sees_a_b*", "*.sees_b_a*"]
-reason = "Each channel guard brings the other side's alive flag across and returns it as an echo, one ax_sync each."
+from = ["*.alive_a_q*", "*.alive_b_q*", "*.seen_a_b_q*", "*.seen_b_a_q*"]
+reason = "Each channel guard brings the other side's alive flag across, registers its view of it and returns that view as an echo, one ax_sync each way."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -85,6 +85,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow replaces every flop by its scan twin after the floorplan and stitches the 16 chains after global placement, so the chains and the scan ports' connections exist only in the layout. The functional comparison runs with scan_en and test_mode at 0, as the chip does outside test."
+
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "Registers are 32-bit words at word-aligned addresses, and the interface ignores the two byte-address bits."
 
 # Supply feed points
 # Where the chip's TopMetal2 straps (each net every 151.2 um) cross the
