@@ -27,11 +27,51 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair with the routed parasitics
-# Filler is taken out first, so that new and resized cells find room.
+# Remove chains of single-load buffers
+# Repair at the tree stage strung 47 buffers in series on one side path,
+# which then missed by 1.7 ns. Their nets are unrouted below with the rest
+# of the changed nets.
 remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
+set chain {}
+set chain_nets {}
+foreach inst [$block getInsts] {
+  if { ![string match rebuffer* [$inst getName]] } {
+    continue
+  }
+  set output [$inst findITerm X]
+  set input [$inst findITerm A]
+  if { $output eq "NULL" || $input eq "NULL" } {
+    continue
+  }
+  if { [llength [[$output getNet] getITerms]] == 2 } {
+    lappend chain [$inst getName]
+    lappend chain_nets [[$input getNet] getName] [[$output getNet] getName]
+  }
+}
+puts "ECO: [llength $chain] buffers in single-load chains"
+if { [llength $chain] > 0 } {
+  remove_buffers {*}$chain
+}
+
+# Estimate changed nets from placement
+# The global router skips every net that has detailed wires, and the
+# guides kept in the routed database do not join every pin of some nets, so
+# repair stopped when it estimated a changed net from them (RSZ-0074,
+# GRT-0703). Repair therefore estimates changed nets from placement and
+# keeps the extracted parasitics of every other net.
+estimate_parasitics -placement
+if { [info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)] } {
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
+} else {
+  read_spef $::env(RESULTS_DIR)/eco_before.spef
+}
+puts "ECO: slack after the chains were removed"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Repair with the routed parasitics
+repair_design_helper
 repair_timing_helper
 
 # Legalize only new and resized cells
@@ -56,9 +96,9 @@ foreach inst $locked {
 check_placement
 
 # Unroute every net that touches a new, resized or moved cell
-# The incremental router only reroutes the nets it was told of, and the
-# detailed router keeps every wire that it finds, so each changed net loses
-# its old wire here.
+# The global router routes only nets without wires, and the detailed router
+# keeps every wire that it finds, so each changed net loses its old wire
+# here.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -73,13 +113,40 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name $chain_nets {
+  set net [$block findNet $name]
+  if { $net ne "NULL" } {
+    dict set touched $name $net
+  }
+}
+# Unroute every net at a block pin or a macro pin too
+# Repair on routed nets leaves off-grid, non-orthogonal wire pieces at such
+# pins, and the detailed router stops on them (DRT-1010).
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+    continue
+  }
+  set at_edge [expr { [llength [$net getBTerms]] > 0 }]
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set at_edge 1
+    }
+  }
+  if { $at_edge } {
+    dict set touched [$net getName] $net
+  }
+}
 foreach net [dict values $touched] {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
 puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -congestion_iterations 60 -allow_congestion -verbose
 
 # Route the changed nets, mend antennas and fill the rows again
 # Rerouted long nets can break the antenna rule again, so diodes are added

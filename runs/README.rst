@@ -6,23 +6,30 @@ the slow and fast corners together, in the flow's mode, and the area is the
 design area with the macros. The trial global routes were run on the
 detailed placement without a clock tree.
 
-======================== ================== ======== ======== ========= ========= ======= ==========
-Run                      Stage reached      WNS (ns) TNS (ns) Hold (ns) Overflow  DRC     Area (um2)
-======================== ================== ======== ======== ========= ========= ======= ==========
-`pdn_1 <pdn_1.rst>`_     grid, PDN-0179
-`place_1 <place_1.rst>`_ global placement   -5.23    -34,968  -0.45     0.099     not run 2,010,235
-`place_1 <place_1.rst>`_ trial global route                             131 edges not run
-`spine_1 <spine_1.rst>`_ trial global route                             61 edges  not run
-`place_2 <place_2.rst>`_ global placement   -5.68    -34,772  -0.38               not run 2,012,441
-`cts_1 <cts_1.rst>`_     clock tree, repair -0.66    -57.5    +0.100              not run
-`cts_2 <cts_2.rst>`_     clock tree, repair -0.60    -65.9    +0.100              not run 2,393,231
-`grt_2 <grt_2.rst>`_     trial global route                             100 edges not run
-`grt_3 <grt_3.rst>`_     global route                                   0 edges   not run
-`place_3 <place_3.rst>`_ detailed placement -1.632   -28.68                       not run
-`cts_3 <cts_3.rst>`_     clock tree, repair -0.550   -57.1    +0.100              not run
-`route_1 <route_1.rst>`_ detailed route (a)                                       0 (b)   
-======================== ================== ======== ======== ========= ========= ======= ==========
+============================ ================== ======== ======== ========= ========= ======= ==========
+Run                          Stage reached      WNS (ns) TNS (ns) Hold (ns) Overflow  DRC     Area (um2)
+============================ ================== ======== ======== ========= ========= ======= ==========
+`pdn_1 <pdn_1.rst>`_         grid, PDN-0179
+`place_1 <place_1.rst>`_     global placement   -5.23    -34,968  -0.45     0.099     not run 2,010,235
+`place_1 <place_1.rst>`_     trial global route                             131 edges not run
+`spine_1 <spine_1.rst>`_     trial global route                             61 edges  not run
+`place_2 <place_2.rst>`_     global placement   -5.68    -34,772  -0.38               not run 2,012,441
+`cts_1 <cts_1.rst>`_         clock tree, repair -0.66    -57.5    +0.100              not run
+`cts_2 <cts_2.rst>`_         clock tree, repair -0.60    -65.9    +0.100              not run 2,393,231
+`grt_2 <grt_2.rst>`_         trial global route                             100 edges not run
+`grt_3 <grt_3.rst>`_         global route                                   0 edges   not run
+`place_3 <place_3.rst>`_     detailed placement -1.632   -28.68                       not run
+`cts_3 <cts_3.rst>`_         clock tree, repair -0.550   -57.1    +0.100              not run
+`route_1 <route_1.rst>`_     detailed route (a)                                       0 (b)   
+`route_2 <route_2.rst>`_     GDS                -1.721   -69.68   -0.278              0 (c)   
+`eco_1 <eco_1.rst>`_         ECO, repair only   -0.195   -28.3    +0.100              not run
+`signoff_1 <signoff_1.rst>`_ sign-off           -2.119   (d)      -1.956              fail   
+============================ ================== ======== ======== ========= ========= ======= ==========
 
 (a) Both the trial of commit fbfd86e and the frozen RTL, still in the
 antenna rounds of the routing stage when recorded. (b) The router's own
 count, before the antenna rounds; the kit's DRC deck has not run.
+(c) The router's count and check_antennas after four rounds of diodes; the
+flow's slack at nominal RC. (d) 738 endpoints miss in func3g at the slow
+corner. The sign-off slack is the worst over modes and corners, at maximum
+RC for setup.
