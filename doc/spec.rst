@@ -350,7 +350,9 @@ Region                         Place
 SRAM block                     North-west corner, flush with the north and west core edges. Two
                                columns of three macros (``ROUTE_WAYS`` = 6) with a 100 um spine
                                between them. Rows are paired back to back (R0 over MX), so each
-                               pair faces one 100 um pin channel, and the third row faces its own
+                               pair faces one 100 um pin channel. The third row (R0) stands 8 um
+                               below the pair, twice the keep-out, because abutting rows break
+                               the kit's Metal2 and N-well spacing, and faces the logic below.
 Way logic                      Read registers and tag compares in the pin channels, address and
                                way select in the spine
 Port units 0 to 7              South band, in phy order west to east under their pins

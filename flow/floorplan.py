@@ -23,6 +23,7 @@ ROW_HEIGHT = 3.78
 SPINE = 100.0
 CHANNEL = 100.0
 MACRO_HALO = 4.0
+PAIR_GAP = 2 * MACRO_HALO
 PIN_PITCH = 2.0
 PIN_CLEARANCE = 20.0
 
@@ -141,17 +142,19 @@ def main():
 
     # Stack the macros in the north-west corner in two columns
     # Rows come in pairs around a pin channel. An odd last row is R0 and
-    # faces the logic below the block instead.
+    # faces the logic below the block instead. One pair stands PAIR_GAP
+    # above the next row, because abutting rows break the kit's Metal2 and
+    # N-well spacing along the seam.
     columns = 2
     rows = math.ceil(macros / columns)
     block_width = columns * macro_width + (columns - 1) * args.spine
-    block_height = rows * macro_height + rows // 2 * CHANNEL
+    block_height = rows * macro_height + rows // 2 * CHANNEL + (rows - 1) // 2 * PAIR_GAP
     if block_width > core_width - 200 or block_height > core_height - 300:
         sys.exit(f"error: macro block {block_width:.0f} x {block_height:.0f} um does not fit the core")
     slots = []
     for row in range(rows):
         pair, lower = divmod(row, 2)
-        y = core[3] - (pair * 2 + 1 + lower) * macro_height - (pair + lower) * CHANNEL
+        y = core[3] - (pair * 2 + 1 + lower) * macro_height - (pair + lower) * CHANNEL - pair * PAIR_GAP
         orientation = "MX" if lower else "R0"
         for column in range(columns):
             x = core[0] + column * (macro_width + args.spine)
@@ -160,7 +163,7 @@ def main():
     block = [core[0], round(core[3] - block_height, 3), round(core[0] + block_width, 3), core[3]]
     channels = []
     for pair in range(rows // 2):
-        top = core[3] - pair * (2 * macro_height + CHANNEL) - macro_height
+        top = core[3] - pair * (2 * macro_height + CHANNEL + PAIR_GAP) - macro_height
         channels.append([core[0], round(top - CHANNEL, 3), block[2], round(top, 3)])
     spines = []
     for column in range(1, columns):

@@ -50,7 +50,8 @@ electrical   open     432 slew and 112 capacitance misses at the slow corner
 clocks       open     switch registers on the clock port with no tree
                       buffer; 249 ps clock slew on six tag registers
 drc          open     2,580 M2.b and 516 NW.b1 markers where two SRAM rows
-                      abut
+                      abut; the front-end rules and three of the six
+                      extra rule sets had not ended when recorded
 ============ ======== =====================================================
 
 Timing
@@ -79,7 +80,10 @@ DRC
 ---
 
 The kit's main rules mark 2,580 Metal2 spacing faults (M2.b) and its well
-rules 516 N-well spacing faults (NW.b1), all along y = 1465.5 um. There the
+rules 516 N-well spacing faults (NW.b1), all along y = 1465.5 um. Three of
+the six extra rule sets found nothing. The front-end rules and the other
+three extra sets were still running after 100 minutes when this record
+was written, so the run had not ended and wrote no figures file. There the
 lower SRAM of the first pair (mirrored, pins up to the channel) and the
 single row below it (pins down to the logic) abut with no gap, so the
 macros' own Metal2 edges stand 0.05 um apart across the seam::

@@ -21,6 +21,7 @@ MARGIN = 20.0
 SPINE = 100.0
 CHANNEL = 100.0
 KEEP_OUT = 4.0
+PAIR_GAP = 2 * KEEP_OUT
 CHAINS = 16
 CHAIN_SPREAD = 1.15
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -185,7 +186,7 @@ def check_macros(design, cells, core, halo):
             fail(f"macro row at y={y} is not {'R0' if orient == 'N' else 'MX'}")
         if index + 1 < len(rows):
             gap = y - rows[index + 1] - height
-            expected = CHANNEL if index % 2 == 0 else 0.0
+            expected = CHANNEL if index % 2 == 0 else PAIR_GAP
             if abs(gap - expected) > 1.0:
                 fail(f"gap below macro row at y={y} is {gap:.2f} um, not {expected}")
 
