@@ -91,9 +91,9 @@ macros' own Metal2 edges stand 0.05 um apart across the seam::
    M2.b  edge-pair (1480.375,1465.475;1480.575,1465.475)|(1480.575,1465.525;1480.375,1465.525)
    NW.b1 polygon (1683.87,1392.16;1683.87,1538.84;1685.53,1538.84;1685.53,1392.16)
 
-``flow/floorplan.py`` spaces pairs of rows by a pin channel but puts
-nothing between one pair and the next. The next floorplan must part them
-by the kit's spacing.
+``flow/floorplan.py`` spaced the rows of a pair by a pin channel but put
+nothing between one pair and the next. It now leaves 8 um there (commit
+ed05345), which the routed layout does not have yet.
 
 Also run
 --------
