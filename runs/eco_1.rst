@@ -64,3 +64,15 @@ size. The next flow run repairs design and timing at global routing with
 the routed estimate (``SKIP_INCREMENTAL_REPAIR`` off, after the overflow
 is cleared), adds a hold pass in func1g5, and leaves the routed database
 only the last few endpoints, for an ECO that unroutes only its own nets.
+
+A trial of that order ran from the tree stage of ``cts_3`` (variant
+``grtfix``, ``SKIP_INCREMENTAL_REPAIR=0``, eight threads). The global route
+needed 21 extra rounds to clear its overflow, then ``repair_design``
+inserted 82 buffers and ``repair_timing`` reached::
+
+   final | 16 | 43 | 31 | 0 | 23 | +0.0% | -0.088 | -23.3 | -0.3 | 6 | u_manager.collision_source_onehot\[6\]_reg/D
+
+in the flow's func3g with global-route parasitics. Its hold repair (628
+endpoints) and the incremental route after it were still running when
+this record was written, so it has no routed result.
+
