@@ -106,6 +106,7 @@ module ammer_xbar_tb;
 
   typedef struct packed {
     logic optional;
+    logic stray;
     logic [31:0] cycle;
     logic [33:0] word;
   } entry_t;
@@ -139,6 +140,7 @@ module ammer_xbar_tb;
     int close_delay;
     int gap;
     int early_dwords;
+    bit stray_dwords;
     bit allow_busy;
     int start_cycle;
     real window_low_us;
@@ -181,9 +183,10 @@ module ammer_xbar_tb;
     entry_t to_dest [$];
     entry_t to_source [$];
 
-    function void push(bit towards_dest, logic [32:0] word, bit optional, int cycle);
+    function void push(bit towards_dest, logic [32:0] word, bit optional, int cycle, bit stray = 1'b0);
       entry_t entry;
       entry.optional = optional;
+      entry.stray = stray;
       entry.cycle = 32'(cycle);
       entry.word = {1'b0, word};
       if (towards_dest) to_dest.push_back(entry);
@@ -243,6 +246,7 @@ module ammer_xbar_tb;
       close_delay = 0;
       gap = 0;
       early_dwords = 0;
+      stray_dwords = 1'b0;
       allow_busy = 1'b0;
       start_cycle = 0;
       window_low_us = 0.0;
@@ -532,6 +536,8 @@ module ammer_xbar_tb;
   int responses_checked [16];
   int broadcasts_checked = 0;
   int apb_checked = 0;
+  int stray_presented = 0;
+  int stray_delivered = 0;
 
   // Throughput window
   int measure_start = -1;
@@ -920,12 +926,15 @@ module ammer_xbar_tb;
 
       r = held[phy];
       if (r != null) begin
+        // Pass over stray dwords of the wait that the block flushed
+        while (r.to_dest.size() != 0 && r.to_dest[0].stray && r.to_dest[0].word != seen) void'(r.to_dest.pop_front());
         if (r.to_dest.size() == 0) begin
           fail($sformatf("phy %0d: unexpected dword %h in %s towards the destination", phy, tx_dword[phy],
                          request_text(r)));
           return;
         end
         expected = r.to_dest.pop_front();
+        if (expected.stray) stray_delivered++;
       end else begin
         r = own[phy];
         if (state_of(r) < STATE_WON) begin
@@ -1317,6 +1326,18 @@ module ammer_xbar_tb;
         rx_dword[phy] = {1'b0, r.body[r.index]};
         r.index++;
         if (r.index == 7) request_made(r);
+        return;
+      end
+
+      // Present dwords while the request waits
+      // The link layer has not yet seen ARB_WON. The block may flush each of
+      // these dwords or deliver it after the forwarded OPEN, never ahead of it.
+      if (state_of(r) == STATE_WAITING && r.stray_dwords && link_cycle > r.made_cycle) begin
+        word = {1'b0, random32()};
+        rx_valid[phy] = 1'b1;
+        rx_dword[phy] = word;
+        r.push(1'b1, word, 1'b1, link_cycle, 1'b1);
+        stray_presented++;
         return;
       end
 
@@ -2906,6 +2927,26 @@ module ammer_xbar_tb;
       wait_us(0.5);
       void'(connect(5, HOST_ADDRESS));
       wait_all_done(5.0);
+
+      // Vary the phase of each grant against the dword stream
+      // The grants of one wave are at least four fabric cycles apart, and each
+      // round starts a link cycle later than the one before.
+      note("dwords on every source phy while its request waits");
+      for (int round = 0; round < 8; round++)
+        for (int wave = 0; wave < 4; wave++) begin
+          for (int n = 0; n < 4; n++) begin
+            source = (wave < 2) ? 4 * wave + n : 8 + n;
+            destination = (wave < 2) ? HOST_ADDRESS : drive_address(4 * (wave - 2) + n);
+            r = new_request(source, destination);
+            r.stray_dwords = 1'b1;
+            r.source_dwords = 4;
+            r.dest_dwords = 4;
+            present(r, 1 + round);
+          end
+          wait_all_done(5.0);
+        end
+      note($sformatf("%0d of %0d dwords of the wait followed their OPEN, the rest were flushed", stray_delivered,
+                     stray_presented));
 
       // Reach one host phy at a time by taking the others out of service
       note("every phy opening every phy of another port");
