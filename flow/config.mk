@@ -29,6 +29,11 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+# Slew and capacitance are repaired 20% inside Liberty's limits: sign-off's
+# slow corner reads 12% more wire capacitance than the flow's nominal
+# layers, and on the first routed layout 432 pins broke the slew limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -99,10 +104,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/global_route.tcl
 # Sixty rounds, because the last two overflowing edges at the block's
 # south-west corner were still there after thirty.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose -allow_congestion
-# Repair waits for the routed database (flow/eco.tcl). At global routing the
-# incremental route after hold repair stopped the stage (GRT-0232) after 46
-# minutes, on the last two overflowing edges.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing, with the routed layers' parasitics
+# Repair on the routed database failed: the router kept stale guides for
+# repaired nets and could not reroute wires at the macro pins
+# (runs/eco_1.rst). A trial of repair at global routing took setup from
+# -1.998 to -0.088 ns in 10 minutes (runs/eco_1.rst).
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Antennas are repaired on the detailed wires by a loop of its own, which
 # fails if faults remain, in place of the stock loop

@@ -4,7 +4,7 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 12
 FLOW_VARIANT ?= base
 
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ammer_xbar/$(FLOW_VARIANT)
@@ -96,11 +96,13 @@ $(FLOW_RESULTS)/3_place.sdc: $(FLOW_RESULTS)/3_place.odb $(call stamp,sdc,$(FLOW
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/write_sdc.tcl RUN_LOG_NAME_STEM=3_place_sdc
 
 # Clock tree, tree balance and timing repair
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.sdc $(call stamp,4,$(FLOW_HOOKS)/pre_cts.tcl $(FLOW_HOOKS)/post_cts.tcl)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.sdc $(call stamp,4,$(FLOW_HOOKS)/pre_cts.tcl $(FLOW_HOOKS)/post_cts.tcl \
+    $(FLOW_DIR)/config.mk)
 	$(ORFS) do-4_1_cts do-4_cts
 
 # Global routing, repair and antennas
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call stamp,5_1,$(FLOW_HOOKS)/global_route.tcl)
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call stamp,5_1,$(FLOW_HOOKS)/global_route.tcl \
+    $(FLOW_HOOKS)/corner_rc.tcl $(FLOW_DIR)/config.mk)
 	$(ORFS) do-5_1_grt
 
 # Stop before detailed routing while any global routing edge overflows
@@ -111,7 +113,8 @@ check-overflow: $(FLOW_RESULTS)/5_1_grt.odb
 	  | tee /dev/stderr | grep -qE "/ +0$$"
 
 # Detailed routing and fill cells
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call stamp,5_2,$(FLOW_HOOKS)/detail_route_antennas.tcl) | check-overflow
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call stamp,5_2,$(FLOW_HOOKS)/detail_route_antennas.tcl \
+    $(FLOW_DIR)/config.mk) | check-overflow
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final reports and GDS

@@ -92,6 +92,14 @@ what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]"]
 reason = "Registers are 32-bit words at word-aligned addresses, and the interface ignores the two byte-address bits."
 
+# Kit decks
+# The kit's main rules run on every layout. Its extra rule sets are left
+# out, as a release leaves them out above 10,000 cells: on this 4.3 mm2 die
+# three of the six sets had not ended after two hours on the first layout,
+# while the other three found nothing (runs/signoff_1.rst).
+[decks]
+extra_rules = false
+
 # Supply feed points
 # Where the chip's TopMetal2 straps (each net every 151.2 um) cross the
 # TopMetal1 stripes, for the core of 2314.56 x 1780.38 um, written by

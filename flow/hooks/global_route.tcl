@@ -12,6 +12,16 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FLOORPLAN_TCL)
+
+# Time each corner with its own wire capacitance
+source [file join [file dirname $::env(FASTROUTE_TCL)] corner_rc.tcl]
+
+# Repair every failing endpoint after global routing
+# Before the tree, paths were nanoseconds short and repair worked on the
+# worst tenth of them. After global routing a trial had 111 endpoints left,
+# all within 2 ns, and repairing a tenth of them left 70 endpoints that
+# sign-off would fail.
+set ::env(TNS_END_PERCENT) 100
 lassign $::floorplan_macro_block block_x0 block_y0 block_x1 block_y1
 
 # Clear the cells from the mouths of the crossings below the block

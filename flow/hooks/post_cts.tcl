@@ -54,6 +54,37 @@ if { $port_buffers ne "" } {
 }
 puts "Buffers removed from the clock ports: [llength $port_buffers]"
 
+# Give each switch's registers one buffer of their own below the port
+# With the builder's buffers gone, the seven registers of each source
+# domain hung on the port itself, which sign-off reads as registers with no
+# tree between (and a port fanout of nine). One buffer beside them drives
+# the registers; the switch's gate stays on the port, so the insertion to
+# the rest of the die does not grow.
+foreach port {fab_a fab_b link_a link_b} {
+  set net [[$block findBTerm $port] getNet]
+  set pins {}
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isSequential] && ![string match *lgcp* [[$inst getMaster] getName]]
+         && [$iterm isInputSignal] } {
+      lappend pins [get_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+  }
+  if { [llength $pins] == 0 } {
+    error "no switch register on the clock port $port"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list [expr { $x / [llength $pins] / double($dbu) }] [expr { $y / [llength $pins] / double($dbu) }]] \
+    -buffer_name clock_switch_$port
+  puts "Switch registers of $port: [llength $pins] behind a buffer of their own"
+}
+
 # Take out the builder's latency padding
 # The builder pads every branch to its own estimate of the slowest gated
 # branch, which lay 0.4 ns above what the timer finds for that branch once
@@ -383,6 +414,132 @@ dict for {tree mux} $muxes {
   }
 }
 puts "Tree balance: $added delay cells"
+
+# Return the input pins that a net drives
+proc ::net_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Delay the fabric switch's status into the sequencer for func1g5
+# In func1g5 the switch's on_b register (on fab_b) and the first stage of
+# the sequencer's synchronizer (on the fabric tree, fed by fab_b) are timed
+# as one clock, and the tree's insertion made the hold check fail by
+# 1.956 ns at the slow corner and 0.945 ns at the fast one (sign-off's
+# timing on the first routed layout). The flow times func3g only, where the
+# path is a bounded crossing, so its hold repair never saw it. Five delay
+# gates (0.6 ns each at the slow corner, 0.27 ns at the fast one) go in
+# front of the synchronizer, and are kept from repair.
+set sync_pin [get_pins u_sequencer.u_fabric_on_b.stage1_q_reg/D]
+if { [llength $sync_pin] != 1 } {
+  error "no first stage of the sequencer's fabric status synchronizer"
+}
+lassign [[$block findInst u_sequencer.u_fabric_on_b.stage1_q_reg] getLocation] x y
+for { set index 0 } { $index < 5 } { incr index } {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $sync_pin] -load_pins $sync_pin \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) + 4 }]] -buffer_name func1g5_hold
+}
+set hold_cells [get_cells func1g5_hold*]
+if { [llength $hold_cells] != 5 } {
+  error "expected five func1g5 hold cells, found [llength $hold_cells]"
+}
+set_dont_touch $hold_cells
+puts "func1g5 hold: [llength $hold_cells] delay gates in front of u_sequencer.u_fabric_on_b.stage1_q_reg/D"
+
+# Buffer the registers that lie far from their leaf buffer
+# Some leaf nets reached registers 260 um from their buffer, across the
+# route-table block, and sign-off read 249 ps of clock slew there at the
+# typical corner against 150 ps. The register clock pins over 200 um from
+# their driver get a buffer at their middle.
+set far_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![string match sg13g2_buf_* [$master getName]] } {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if { $output eq "NULL" || [$output getSigType] ne "CLOCK" } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set far {}
+  set far_x 0
+  set far_y 0
+  foreach iterm [::net_loads $output] {
+    set load [$iterm getInst]
+    if { ![[$load getMaster] isSequential] || [[$load getMaster] isBlock] } {
+      continue
+    }
+    lassign [$load getLocation] load_x load_y
+    if { abs($load_x - $x) + abs($load_y - $y) > 200 * $dbu } {
+      lappend far [get_pins [string map {\\ ""} [$load getName]]/[[$iterm getMTerm] getName]]
+      incr far_x $load_x
+      incr far_y $load_y
+    }
+  }
+  if { [llength $far] == 0 } {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$output getName]] -load_pins $far \
+    -location [list [expr { $far_x / [llength $far] / double($dbu) }] [expr { $far_y / [llength $far] / double($dbu) }]] \
+    -buffer_name clock_far
+  incr far_buffers
+}
+puts "Leaf buffers added for far registers: $far_buffers"
+
+# Split every clock buffer that drives more than eight pins
+# The builder gave the root of some read-clock trees sixteen branches
+# (sign-off read a fanout of 16 against Liberty's 8). Each such buffer gets
+# copies of the same size beside it, on the same input, and its loads are
+# shared out in order of x, eight to a buffer, so that every branch keeps
+# one buffer level and its latency. The copies are made in the database,
+# after every insert_buffer, since the parasitics estimate does not follow
+# such edits until it is made again.
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![string match sg13g2_buf_* [$master getName]] } {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if { $output eq "NULL" || [$output getSigType] ne "CLOCK" } {
+    continue
+  }
+  set loads [::net_loads $output]
+  if { [llength $loads] <= 8 } {
+    continue
+  }
+  set loads [lsort -integer -command { apply {{a b} {
+    expr { [lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0] }
+  }} } $loads]
+  set input [[$inst findITerm A] getNet]
+  lassign [$inst getLocation] x y
+  set groups [expr { ([llength $loads] + 7) / 8 }]
+  for { set group 1 } { $group < $groups } { incr group } {
+    set copy [odb::dbInst_create $block $master "[$inst getName]_split$group"]
+    [$copy findITerm A] connect $input
+    set net [odb::dbNet_create $block "[$output getName]_split$group"]
+    $net setSigType CLOCK
+    [$copy findITerm X] connect $net
+    foreach iterm [lrange $loads [expr { $group * 8 }] [expr { $group * 8 + 7 }]] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation [expr { $x + round(4 * $group * $dbu) }] $y
+    $copy setPlacementStatus PLACED
+    incr split
+  }
+  puts "Clock buffer [$inst getName]: [llength $loads] loads shared with [expr { $groups - 1 }] copies"
+}
+puts "Clock buffers added by fanout: $split"
+
+estimate_parasitics -placement
 
 # Read the constraints again now that the tree exists, so that the port
 # budgets count from the propagated clock arrivals
