@@ -36,7 +36,8 @@ if [[ ! -f "$final_odb" ]]; then
 fi
 
 # Run the sign-off command on every level, mode and corner
-check signoff signoff run "$config" -j "$jobs" --out "$out"
+# RECORD=1 writes the figures file runs/signoff.csv
+check signoff signoff run "$config" -j "$jobs" --out "$out" ${RECORD:+--record}
 
 # Run the project's own scripts on the final design
 check scan-shift bash tests/run_scan_shift.sh "$final_odb"

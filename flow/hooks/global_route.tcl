@@ -22,13 +22,24 @@ source [file join [file dirname $::env(FASTROUTE_TCL)] corner_rc.tcl]
 # all within 2 ns, and repairing a tenth of them left 70 endpoints that
 # sign-off would fail.
 set ::env(TNS_END_PERCENT) 100
-lassign $::floorplan_macro_block block_x0 block_y0 block_x1 block_y1
+
+# Repair hold ahead of the route, with placement parasitics
+# Hold repair after global routing reroutes after every pass, and a trial
+# mended 4 of 574 endpoints in 15 minutes. Most of them had come from the
+# fast corner's lower wire capacitance, which this repair already sees. A
+# margin of 0.25 ns here took 7,040 buffers, since 15,104 endpoints (the
+# scan paths among them) lie between 0.1 and 0.25 ns.
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.12 -verbose
 
 # Clear the cells from the mouths of the crossings below the block
 # The crossings leave the spine at its foot, and those that find no room
 # there run up the west margin and turn in at the block's south-west corner.
 # Both places overflowed while cells stood in them. A hard blockage over
 # each moves the cells out in detailed placement and is then removed.
+lassign $::floorplan_macro_block block_x0 block_y0 block_x1 block_y1
 set mouths [list [list $block_x0 [expr { $block_y0 - 34 }] [expr { $block_x0 + 60 }] [expr { $block_y0 - 4 }]]]
 foreach spine $::floorplan_spines {
   lassign $spine x0 y0 x1 y1
