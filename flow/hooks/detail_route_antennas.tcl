@@ -20,3 +20,23 @@ while { [check_antennas] > 0 } {
   detailed_route {*}$::all_args
 }
 puts "detail_route_antennas: clean after $rounds rounds of repair"
+
+# Connect the supplies of the cells kept from repair
+# global_connect skips cells marked dont_touch (ODB-0383), and the tree
+# stage marked the func1g5 hold cells before it connected them, which left
+# their supply pins on no net in the database.
+unset_dont_touch [get_cells func1g5_hold*]
+global_connect
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { ($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL" } {
+      puts "detail_route_antennas: [$inst getName]/[[$iterm getMTerm] getName] on no supply net"
+      incr unconnected
+    }
+  }
+}
+if { $unconnected > 0 } {
+  error "detail_route_antennas: $unconnected supply pins on no net"
+}
