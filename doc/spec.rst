@@ -387,6 +387,14 @@ lie within 0.3 ns of their clock's mean arrival. The ``pclk`` tree is built
 to the same insertion as the fabric and link trees, so that in shift mode
 each chain end lies near ``tck``'s mean arrival.
 
+Each switch's own registers are clocked from its source port through one
+buffer, and its clock gate directly from the port. In func1g5 the
+sequencer's synchronizer of the fabric switch's ``on_b`` state is clocked
+by ``fab_b`` through the whole fabric tree while the switch launches it
+from ``fab_b`` at the port, so the path needs about 2 ns of hold delay at
+the slow corner. Five delay gates sit in front of the synchronizer's first
+stage for that reason. In func3g the same path is a bounded crossing.
+
 The link layers are clocked from ``link_clk_out``, which leaves the block
 earlier than the block's own link registers are clocked. The link layers'
 tree after ``link_clk_out`` must add the difference between the mean

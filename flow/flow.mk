@@ -118,8 +118,11 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call stamp,5_2,$(FLOW
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final reports and GDS
+# The stock finish target checks the dates of every earlier stage's files
+# again and rebuilt the floorplan after a restored placement, so the steps
+# are called directly, as above.
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) finish
+	$(ORFS) do-finish do-gds
 
 # Timing ECO on the routed database, in a variant of its own
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ammer_xbar/eco

@@ -68,3 +68,29 @@ Hold WNS (endpoints)            -0.138 ns (93)        +0.100 ns (85 buffers)
 
 The stage took 44 minutes, with 6 minutes of global routing and 18 minutes
 of timing repair. Wire length is 13.19 m.
+
+Detailed routing
+----------------
+
+.. image:: route_3.png
+   :width: 400
+
+The router reached no marker in 46 minutes on 12 threads, from 47,926
+after its first pass. Four rounds of antenna repair then took an hour,
+about 10 minutes each::
+
+   [INFO ANT-0002] Found 143 net violations.
+   [INFO GRT-0015] Inserted 249 diodes.
+   ... 9 nets, 20 diodes; 2 nets, 2 diodes; 1 net, 1 diode
+   detail_route_antennas: clean after 4 rounds of repair
+
+The routed design has 11.13 m of wire and 774,855 vias, and the stage took
+1 h 47 min. The picture shows the SRAM pair (top) parted from the single
+row below it by the new gap.
+
+When the routing stage ended, the stock ``finish`` target found the tapcell
+stage's database newer than the grid's (the placement had been restored
+from a separate build) and began the flow again from the grid. It was
+stopped at once, and ``flow/flow.mk`` now calls the finishing steps
+directly, as it does for the earlier stages, whose order the content
+stamps already keep.
