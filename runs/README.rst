@@ -24,6 +24,8 @@ Run                          Stage reached      WNS (ns) TNS (ns) Hold (ns) Over
 `route_2 <route_2.rst>`_     GDS                -1.721   -69.68   -0.278              0 (c)   
 `eco_1 <eco_1.rst>`_         ECO, repair only   -0.195   -28.3    +0.100              not run
 `signoff_1 <signoff_1.rst>`_ sign-off           -2.119   (d)      -1.956              fail   
+`route_3 <route_3.rst>`_     GDS (e)            -0.068   -0.1     +0.100    0 edges   0 (c)   2,498,380
+`signoff_2 <signoff_2.rst>`_ sign-off           -1.197   (f)      +0.017              0 (g)   
 ============================ ================== ======== ======== ========= ========= ======= ==========
 
 (a) Both the trial of commit fbfd86e and the frozen RTL, still in the
@@ -33,3 +35,7 @@ count, before the antenna rounds; the kit's DRC deck has not run.
 flow's slack at nominal RC. (d) 738 endpoints miss in func3g at the slow
 corner. The sign-off slack is the worst over modes and corners, at maximum
 RC for setup.
+(e) The flow's slack after repair at global routing, with the slow
+corner's capacitance scaled by 1.12; the area leaves out fill cells.
+(f) 665 endpoints miss in func3g at the slow corner, by 164.5 ns in all.
+(g) The kit's main rules; the extra rule sets and density were not run.
