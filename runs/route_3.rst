@@ -94,3 +94,24 @@ from a separate build) and began the flow again from the grid. It was
 stopped at once, and ``flow/flow.mk`` now calls the finishing steps
 directly, as it does for the earlier stages, whose order the content
 stamps already keep.
+
+Result
+------
+
+Sign-off on this layout (``signoff_2``) passes hold in every mode and
+corner, the clock tree checks and the kit's main DRC rules, and reads
+setup at -1.197 ns on 665 endpoints, against the flow's -0.068 ns on 2.
+The gap comes from the platform's Metal5 capacitance, which is 2.4 times
+too low (``signoff_2``, Timing).
+
+============================== ============= =============
+Figure (sign-off)              ``route_2``   ``route_3``
+============================== ============= =============
+Setup WNS, func3g slow         -2.119 ns     -1.197 ns
+Setup endpoints missing        738           665
+Hold WNS, all modes            -1.956 ns     +0.017 ns
+Slew and capacitance pins      432 and 112   28 and 18
+Fanout pins                    3             0
+DRC markers, main rules        3,096         0
+Power on the workload          106 mW        109.8 mW
+============================== ============= =============
