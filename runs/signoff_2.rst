@@ -91,6 +91,26 @@ Electrical
 The first run had 432 and 112 such pins, and 3 fanout misses, which are
 gone.
 
+Project scripts
+---------------
+
+``scripts/run_signoff.sh`` then ran the project's own scripts on the same
+layout. The scan shift simulation of the final netlist, the four-state
+simulation and the floorplan check passed. The tree script read, with
+sign-off's routed parasitics::
+
+   func3g   slow   fabric   2.371   3.052   2.594   0.681     0.373
+   func3g   slow   link     2.267   2.658   2.504   0.390    -0.237
+   FAIL: func3g slow: fabric insertion 3.052 ns above 2.7 ns
+   FAIL: func3g slow: fabric skew 0.681 ns above 0.6 ns
+
+Every SRAM clock was at least 0.102 ns ahead of its read registers. The
+rate switch simulation failed on all four seeds with eight APB errors
+each, because its bench wrote route entries to eight ways while the frozen
+RTL has six, and the block answered the writes to ways 6 and 7 with
+PSLVERR as the interface requires. With the bench writing six ways it
+passes on all four seeds (64 switches, no dword lost or repeated).
+
 Next
 ----
 

@@ -14,6 +14,7 @@ module ax_rate_switch_tb;
   localparam logic [11:0] TABLE_DATA_LO = 12'h100;
   localparam logic [11:0] TABLE_DATA_HI = 12'h104;
   localparam logic [11:0] TABLE_CMD = 12'h108;
+  localparam int ROUTE_WAYS = 6;
 
   // Pair every phy with one partner: phys 0 to 5 open phys 8 to 11, 6 and 7
   function automatic logic [3:0] partner_of(input int phy);
@@ -165,7 +166,7 @@ module ax_rate_switch_tb;
   logic [11:0] bcast_out_valid;
   logic [11:0][1:0] bcast_out_type;
 
-  ammer_xbar dut (
+  ammer_xbar #(.ROUTE_WAYS(ROUTE_WAYS)) dut (
     .fab_a        (fab_a),
     .fab_b        (fab_b),
     .link_a       (link_a),
@@ -595,7 +596,7 @@ module ax_rate_switch_tb;
     write_register(ATTACHED_VALID, 32'h0000_00ff);
     for (int phy = 8; phy < 12; phy++) begin
       address = address_of(phy);
-      for (int way = 0; way < 8; way++) begin
+      for (int way = 0; way < ROUTE_WAYS; way++) begin
         entry = way == 0 ? {3'b000, 4'(phy), 1'b1, address[63:8]} : 64'h0;
         write_register(TABLE_DATA_LO, entry[31:0]);
         write_register(TABLE_DATA_HI, entry[63:32]);
@@ -603,7 +604,7 @@ module ax_rate_switch_tb;
       end
     end
     write_register(ROUTE_CTRL, 32'h0000_0001);
-    $display("  %0d ns: attached addresses and 32 route entries written", $time);
+    $display("  %0d ns: attached addresses and %0d route entries written", $time, 4 * ROUTE_WAYS);
 
     // Open six connections and start streaming on all twelve phys
     initiator_start = 1'b1;
