@@ -26,6 +26,24 @@ Setup endpoints before repair   214                   1,062
        0* | ... | -2.225 | -362.0 | -390.9 | 1062 | u_route.result_port\[2\]_reg/D
       20* | ... | -1.359 | -262.9 | -378.5 | 1062 | u_manager.u_scan.mask_first\[8\]_
 
-Timing repair was still running when this record was written, so the
-stage's result, its hold repair and a route with these values are not
-yet known.
+The stage ended after 79 minutes with no overflow. Timing repair took 34
+minutes and left 31 endpoints, hold repair after the route needed only
+4 buffers::
+
+   final | 34 | 537 | 194 | 0 | 179 | +0.2% | -0.635 | -47.0 | -8.6 | 31 | u_manager.u_scan.mask_first\[8\]_reg/D
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+
+=============================== ===================== =====================
+Figure after repair             ``route_3``           This trial
+=============================== ===================== =====================
+Setup WNS                       -0.068 ns             -0.635 ns
+Setup endpoints missing         2                     31
+Hold WNS                        +0.100 ns             +0.100 ns
+Overflow                        0 edges               0 edges
+=============================== ===================== =====================
+
+The trial's -0.635 ns is read with the loads that sign-off extracts, so it
+is the better forecast of a routed result than ``route_3``'s -0.068 ns,
+which became -1.197 ns at sign-off. The worst endpoints are in the
+manager (``mask_first``, ``all_held``) and at split clock gate enables.
+The trial has not been routed.
