@@ -26,6 +26,7 @@ Run                          Stage reached      WNS (ns) TNS (ns) Hold (ns) Over
 `signoff_1 <signoff_1.rst>`_ sign-off           -2.119   (d)      -1.956              fail   
 `route_3 <route_3.rst>`_     GDS (e)            -0.068   -0.1     +0.100    0 edges   0 (c)   2,498,380
 `signoff_2 <signoff_2.rst>`_ sign-off           -1.197   (f)      +0.017              0 (g)   
+`grt_4 <grt_4.rst>`_         global route (h)   -0.635   -8.6     +0.100    0 edges   not run
 ============================ ================== ======== ======== ========= ========= ======= ==========
 
 (a) Both the trial of commit fbfd86e and the frozen RTL, still in the
@@ -39,3 +40,5 @@ RC for setup.
 corner's capacitance scaled by 1.12; the area leaves out fill cells.
 (f) 665 endpoints miss in func3g at the slow corner, by 164.5 ns in all.
 (g) The kit's main rules; the extra rule sets and density were not run.
+(h) From the tree stage of ``route_3``, with the layer capacitances fitted
+to the extraction; not routed.
