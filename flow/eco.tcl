@@ -1,78 +1,101 @@
 # Timing ECO on the routed database
+#
+# Repairs setup, slew and capacitance on the routed design with its own
+# extracted parasitics, keeps every wire that the repair does not touch,
+# and routes only the changed nets again. The result is written as the fill
+# stage of this variant, from which the stock report and GDS steps run.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# Read the sign-off run's parasitics of each corner where they are given,
-# else extract the routed wires at nominal RC for both
-if { [info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)] } {
-  read_spef -corner slow $::env(ECO_SPEF_SLOW)
-  read_spef -corner fast $::env(ECO_SPEF_FAST)
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/eco_before.spef
-  read_spef $::env(RESULTS_DIR)/eco_before.spef
+# Wire capacitance of each corner for the nets that repair changes
+source [file join [file dirname $::env(FASTROUTE_TCL)] corner_rc.tcl]
+
+# Read the routed design's extraction at each corner
+# The report stage extracts at nominal RC (6_final.spef). Sign-off scales
+# the extraction rules' capacitance by 1.12 at the slow corner and 0.88 at
+# the fast one, so each corner gets a copy with its capacitance unit scaled
+# the same way.
+set spef_in [file join $::env(RESULTS_DIR) 6_final.spef]
+proc ::eco_scaled_spef { source corner scale } {
+  set target [file join $::env(RESULTS_DIR) eco_$corner.spef]
+  set in [open $source r]
+  set out [open $target w]
+  set found 0
+  while { [gets $in line] >= 0 } {
+    if { !$found && [regexp {^\*C_UNIT\s+1\s+PF\s*$} $line] } {
+      set line "*C_UNIT $scale PF"
+      set found 1
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if { !$found } {
+    error "eco: no '*C_UNIT 1 PF' line in $source"
+  }
+  return $target
 }
+set ::eco_spef_slow [::eco_scaled_spef $spef_in slow 1.12]
+set ::eco_spef_fast [::eco_scaled_spef $spef_in fast 0.88]
+proc ::eco_read_spef { } {
+  read_spef -corner slow $::eco_spef_slow
+  read_spef -corner fast $::eco_spef_fast
+}
+::eco_read_spef
 puts "ECO: slack before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators
 
-# Record every cell's master and place
+# Record every cell's master and place, and every routed net's pins
+proc ::eco_net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+set pins_before {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    dict set pins_before [$net getName] [::eco_net_pins $net]
+  }
+}
 
-# Remove chains of single-load buffers
-# Repair at the tree stage strung 47 buffers in series on one side path,
-# which then missed by 1.7 ns. Their nets are unrouted below with the rest
-# of the changed nets.
+# Estimate changed nets from placement and keep the extraction elsewhere
+# Estimates from the kept guides stopped repair at nets whose guides do not
+# reach every pin (RSZ-0074, runs/eco_1.rst), and repair under an
+# incremental global route stopped where a removed buffer joined two nets
+# (GRT-0703), so the router is started only after the repair.
 remove_fillers
-set chain {}
-set chain_nets {}
-foreach inst [$block getInsts] {
-  if { ![string match rebuffer* [$inst getName]] } {
-    continue
-  }
-  set output [$inst findITerm X]
-  set input [$inst findITerm A]
-  if { $output eq "NULL" || $input eq "NULL" } {
-    continue
-  }
-  if { [llength [[$output getNet] getITerms]] == 2 } {
-    lappend chain [$inst getName]
-    lappend chain_nets [[$input getNet] getName] [[$output getNet] getName]
-  }
-}
-puts "ECO: [llength $chain] buffers in single-load chains"
-if { [llength $chain] > 0 } {
-  remove_buffers {*}$chain
-}
-
-# Estimate changed nets from placement
-# The global router skips every net that has detailed wires, and the
-# guides kept in the routed database do not join every pin of some nets, so
-# repair stopped when it estimated a changed net from them (RSZ-0074,
-# GRT-0703). Repair therefore estimates changed nets from placement and
-# keeps the extracted parasitics of every other net.
 estimate_parasitics -placement
-if { [info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)] } {
-  read_spef -corner slow $::env(ECO_SPEF_SLOW)
-  read_spef -corner fast $::env(ECO_SPEF_FAST)
-} else {
-  read_spef $::env(RESULTS_DIR)/eco_before.spef
+::eco_read_spef
+
+# Repair slew and capacitance, then setup with a margin for the new wires,
+# then hold again
+set ::env(TNS_END_PERCENT) 100
+if { ![info exists ::env(ECO_SETUP_MARGIN)] } {
+  error "eco: ECO_SETUP_MARGIN is not set"
 }
-puts "ECO: slack after the chains were removed"
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+puts "ECO: slack after repair, changed nets estimated from placement"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-
-# Repair with the routed parasitics
-repair_design_helper
-repair_timing_helper
+report_tns -digits 3
 
 # Legalize only new and resized cells
 # Every other placed cell is locked during legalization, so that the
@@ -95,10 +118,9 @@ foreach inst $locked {
 }
 check_placement
 
-# Unroute every net that touches a new, resized or moved cell
-# The global router routes only nets without wires, and the detailed router
-# keeps every wire that it finds, so each changed net loses its old wire
-# here.
+# Unroute every net whose cells or pins changed
+# A net that lost or gained a pin, whose driver or load was resized or
+# moved, or which a removed buffer merged into another, keeps no wire.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -113,27 +135,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach name $chain_nets {
-  set net [$block findNet $name]
-  if { $net ne "NULL" } {
-    dict set touched $name $net
-  }
-}
-# Unroute every net at a block pin or a macro pin too
-# Repair on routed nets leaves off-grid, non-orthogonal wire pieces at such
-# pins, and the detailed router stops on them (DRT-1010).
 foreach net [$block getNets] {
   if { [$net isSpecial] || [$net getWire] eq "NULL" } {
     continue
   }
-  set at_edge [expr { [llength [$net getBTerms]] > 0 }]
-  foreach iterm [$net getITerms] {
-    if { [[[$iterm getInst] getMaster] isBlock] } {
-      set at_edge 1
-    }
-  }
-  if { $at_edge } {
-    dict set touched [$net getName] $net
+  set name [$net getName]
+  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [::eco_net_pins $net] } {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {
@@ -142,25 +150,69 @@ foreach net [dict values $touched] {
   }
 }
 puts "ECO: [dict size $touched] nets to route again"
+
+# Unroute any wire that holds a diagonal step
+# The detailed router refuses such wires (DRT-1010); an earlier repair on
+# this database left them at block and SRAM pins (runs/eco_1.rst).
+set bent 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set previous {}
+  set diagonal 0
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+         || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE } {
+      set previous {}
+    } elseif { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
+      set point [lrange [$decoder getPoint] 0 1]
+      if { $previous ne "" && [lindex $point 0] != [lindex $previous 0]
+           && [lindex $point 1] != [lindex $previous 1] } {
+        set diagonal 1
+        break
+      }
+      set previous $point
+    }
+  }
+  if { $diagonal } {
+    puts "ECO: diagonal wire on [$net getName], routed again"
+    odb::dbWire_destroy [$net getWire]
+    incr bent
+  }
+}
+puts "ECO: $bent nets with diagonal wires routed again"
+
+# Route the changed nets globally, then in detail
+# The global router routes only the nets that have no wires, and it does
+# not count the wires that stay; an incremental route from the kept guides
+# counted none of them either. The detailed router then routes the new
+# guides around the wires that stay.
 set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -congestion_iterations 60 -allow_congestion -verbose
+global_route -congestion_iterations 60 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+set ::all_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$::all_args
 
-# Route the changed nets, mend antennas and fill the rows again
-# Rerouted long nets can break the antenna rule again, so diodes are added
-# and routed once more where they do.
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-if { [repair_antennas] } {
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+# Mend antennas on the new wires and connect the supplies as the flow does
+source [file join [file dirname $::env(FASTROUTE_TCL)] detail_route_antennas.tcl]
+
+# Fill the rows again and check the result
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
+if { ![design_is_routed] } {
+  error "eco: unrouted nets remain"
+}
 # Write the database as the fill stage of this variant
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -125,15 +125,24 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
 # Timing ECO on the routed database, in a variant of its own
+# The ECO repairs setup, slew and capacitance with the routed design's own
+# extraction and routes only the nets that it changed; its result is the
+# final layout that sign-off reads.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ammer_xbar/eco
-ORFS_ECO = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
-  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=$(FLOW_THREADS)
-flow-eco: $(FLOW_RESULTS)/6_final.gds
+ECO_SETUP_MARGIN ?= 0.05
+ORFS_ECO = TMPDIR=/tmp ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=$(FLOW_THREADS)
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(call stamp,eco,$(FLOW_DIR)/eco.tcl \
+    $(FLOW_HOOKS)/detail_route_antennas.tcl $(FLOW_HOOKS)/corner_rc.tcl)
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/ammer_xbar/eco $(FLOW_WORK)/reports/ihp-sg13g2/ammer_xbar/eco
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/floorplan/eco
 	cp $(FLOW_PLAN)/floorplan.* $(FLOW_WORK)/floorplan/eco/
-	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef \
+	  $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
+flow-eco: $(ECO_RESULTS)/6_final.gds
 
 flow-cts: $(FLOW_RESULTS)/4_cts.odb
 flow-grt: $(FLOW_RESULTS)/5_1_grt.odb

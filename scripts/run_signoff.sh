@@ -5,8 +5,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 config=${CONFIG:-signoff/ammer_xbar.toml}
 jobs=${JOBS:-8}
+# The placed design is the base variant's, the final one the ECO's
 results=${FLOW_RESULTS:-build/flow/results/ihp-sg13g2/ammer_xbar/base}
-final_odb=${FINAL_ODB:-$results/6_final.odb}
+final_odb=${FINAL_ODB:-build/flow/results/ihp-sg13g2/ammer_xbar/eco/6_final.odb}
 out=build/signoff/full
 mkdir -p build/signoff
 

@@ -6,8 +6,9 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ammer_xbar/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/ammer_xbar/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/ammer_xbar/base/6_final.gds"
+# The final layout is the timing ECO on the routed design (flow/eco.tcl)
+odb = "build/flow/results/ihp-sg13g2/ammer_xbar/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/ammer_xbar/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
