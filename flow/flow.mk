@@ -97,7 +97,7 @@ $(FLOW_RESULTS)/3_place.sdc: $(FLOW_RESULTS)/3_place.odb $(call stamp,sdc,$(FLOW
 
 # Clock tree, tree balance and timing repair
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.sdc $(call stamp,4,$(FLOW_HOOKS)/pre_cts.tcl $(FLOW_HOOKS)/post_cts.tcl \
-    $(FLOW_DIR)/config.mk)
+    $(FLOW_HOOKS)/corner_rc.tcl $(FLOW_DIR)/config.mk)
 	$(ORFS) do-4_1_cts do-4_cts
 
 # Global routing, repair and antennas

@@ -1,9 +1,21 @@
 # Clock tree preparation
 
-# Estimate clock wires on Metal4 while the tree is built
+# Estimate clock wires as routed, at each corner's capacitance
 # With the platform's clock wire, which is close to Metal2, the builder
-# padded every branch and the fabric tree reached 3.6 ns instead of 3.1 ns.
-set_wire_rc -clock -layer Metal4
+# padded every branch and the fabric tree reached 3.6 ns instead of 3.1 ns,
+# so the trees were then built against Metal4 at nominal RC. Routed and
+# extracted at the sign-off corners, the fabric tree of that build grew
+# from 2.596 to 3.052 ns of insertion and from 0.342 to 0.681 ns of skew
+# (runs/cts_3.rst, runs/signoff_2.rst): the trunks run on Metal4 and
+# Metal5, Metal5's extracted capacitance is 2.4 times the platform's, and
+# sign-off scales the slow corner's capacitance by 1.12. The clock wire is
+# now the mean of the fitted Metal4 and Metal5 values, scaled per corner
+# as in corner_rc.tcl, which also sets the signal wires for the timing
+# repair of this stage.
+source [file join [file dirname [info script]] corner_rc.tcl]
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set_wire_rc -clock -corner $corner -resistance 6.57738E-04 -capacitance [expr { 1.896E-04 * $scale }]
+}
 
 # Take the forwarded clock's port buffer off the link tree
 # The tree builder skips a clock net that already drives a buffer (CTS-0105),
