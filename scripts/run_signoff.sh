@@ -5,10 +5,12 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 config=${CONFIG:-signoff/ammer_xbar.toml}
 jobs=${JOBS:-8}
-# The placed design is the base variant's, the final one the ECO's
+# The placed design is the base variant's. The final layout is the ECO's,
+# or with FINAL=base the routed design before the ECO.
 results=${FLOW_RESULTS:-build/flow/results/ihp-sg13g2/ammer_xbar/base}
-final_odb=${FINAL_ODB:-build/flow/results/ihp-sg13g2/ammer_xbar/eco/6_final.odb}
-out=build/signoff/full
+final=${FINAL:-eco}
+final_odb=build/flow/results/ihp-sg13g2/ammer_xbar/$final/6_final.odb
+out=build/signoff/full_$final
 mkdir -p build/signoff
 
 passed=()
@@ -38,7 +40,7 @@ fi
 
 # Run the sign-off command on every level, mode and corner
 # RECORD=1 writes the figures file runs/signoff.csv
-check signoff signoff run "$config" -j "$jobs" --out "$out" ${RECORD:+--record}
+check signoff signoff run "$config" -D final="$final" -j "$jobs" --out "$out" ${RECORD:+--record}
 
 # Run the project's own scripts on the final design
 check scan-shift bash tests/run_scan_shift.sh "$final_odb"

@@ -6,9 +6,13 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ammer_xbar/base/1_2_yosys.v"
-# The final layout is the timing ECO on the routed design (flow/eco.tcl)
-odb = "build/flow/results/ihp-sg13g2/ammer_xbar/eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/ammer_xbar/eco/6_final.gds"
+# The final layout is the timing ECO on the routed design (flow/eco.tcl);
+# -D final=base reads the routed design before it
+odb = "build/flow/results/ihp-sg13g2/ammer_xbar/$final/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/ammer_xbar/$final/6_final.gds"
+
+[vars]
+final = "eco"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
