@@ -27,6 +27,7 @@ Run                          Stage reached      WNS (ns) TNS (ns) Hold (ns) Over
 `route_3 <route_3.rst>`_     GDS (e)            -0.068   -0.1     +0.100    0 edges   0 (c)   2,498,380
 `signoff_2 <signoff_2.rst>`_ sign-off           -1.197   (f)      +0.017              0 (g)   
 `grt_4 <grt_4.rst>`_         global route (h)   -0.635   -8.6     +0.100    0 edges   not run
+`cts_4 <cts_4.rst>`_         clock tree, repair -0.784   -47.6    +0.100              not run
 ============================ ================== ======== ======== ========= ========= ======= ==========
 
 (a) Both the trial of commit fbfd86e and the frozen RTL, still in the
