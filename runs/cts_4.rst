@@ -62,11 +62,30 @@ ns against 2.7 ns, a miss of 0.157 ns, and both trees' skew is inside 0.6
 ns. Every SRAM clock is at least 0.221 ns (slow) and 0.072 ns (fast)
 ahead of its read registers.
 
-What it leaves open
--------------------
+What limits the insertion
+-------------------------
 
-The fabric insertion miss was there in ``cts_3`` as well, hidden by the
-light estimate. The routed figures come from the sign-off run of this
-layout. This record does not say how far the trees' insertion can come
-down; the spread from 2.396 to 2.857 ns after the balancing buffers points
-at the registers that the balancing raises, which were not read here.
+The fabric registers' arrivals at the slow corner, in 0.05 ns bins (the
+same estimate, func3g): 4 at 2.35, 155 at 2.40, 372 at 2.45, 886 at 2.50,
+3,696 at 2.55, 1,860 at 2.60, 427 at 2.65, 25 at 2.70, 96 at 2.75 and 1
+at 2.85 ns. Only 122 of 7,522 lie above 2.7 ns, and the expanded clock
+paths of the latest read as follows (``report_checks -format
+full_clock_expanded``, read on ``4_cts.odb``):
+
+* The latest, ``u_route.g_way[2].u_way.entry_q[23]_reg`` at 2.857 ns, is
+  the one register of a split read-gate copy. The tree stage put a
+  ``sg13g2_dlygate4sd3_1`` ahead of that copy to bring it up to the tree's
+  mean; the balancing step counts that cell as 0.55 ns and it gives 0.695
+  ns there, so the register lands 0.27 ns above the mean instead of near
+  it.
+* The next 121 are the read registers of way 2 behind their read-gate copy
+  and two buffer levels that the builder put below it (2.777 ns).
+* The path to every leaf is the same before that: 0.676 ns through the
+  switch, the test multiplexer and the root buffer, then eight levels of
+  ``sg13g2_buf_16`` to the leaves at about 2.35 ns.
+
+The balancing step would come nearer the mean by choosing, for each gate,
+the delay cell whose measured delay best fits the gap rather than the
+fixed steps; that needs the tree stage and every stage after it to run
+again, which this run did not do. The routed figures come from the sign-off
+run of this layout.
