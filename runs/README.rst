@@ -28,6 +28,7 @@ Run                          Stage reached      WNS (ns) TNS (ns) Hold (ns) Over
 `signoff_2 <signoff_2.rst>`_ sign-off           -1.197   (f)      +0.017              0 (g)   
 `grt_4 <grt_4.rst>`_         global route (h)   -0.635   -8.6     +0.100    0 edges   not run
 `cts_4 <cts_4.rst>`_         clock tree, repair -0.784   -47.6    +0.100              not run
+`grt_5 <grt_5.rst>`_         global route       -1.062   -63.3    -1.134 (i) 0 edges   not run
 ============================ ================== ======== ======== ========= ========= ======= ==========
 
 (a) Both the trial of commit fbfd86e and the frozen RTL, still in the
@@ -42,4 +43,5 @@ corner's capacitance scaled by 1.12; the area leaves out fill cells.
 (f) 665 endpoints miss in func3g at the slow corner, by 164.5 ns in all.
 (g) The kit's main rules; the extra rule sets and density were not run.
 (h) From the tree stage of ``route_3``, with the layer capacitances fitted
-to the extraction; not routed.
+to the extraction; not routed. (i) Before hold repair, which this stage
+leaves to the ECO.

@@ -34,6 +34,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.12 -verbose
 
+# Leave the hold misses that global routing shows to the ECO
+# The stage's own repair times setup and hold together, and its hold pass
+# reroutes after every move: on the trees of runs/cts_4.rst it found 280
+# endpoints, worst -1.134 ns at SRAM address pins behind a clock wire that
+# placement estimates could not see, and inserted 30 buffers in 40
+# minutes. The ECO repairs hold with the routed design's extraction
+# (flow/eco.tcl), so the stage is given a hold margin that no endpoint
+# misses, and it repairs setup alone.
+set ::env(HOLD_SLACK_MARGIN) -100
+
 # Clear the cells from the mouths of the crossings below the block
 # The crossings leave the spine at its foot, and those that find no room
 # there run up the west margin and turn in at the block's south-west corner.
