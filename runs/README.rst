@@ -28,7 +28,7 @@ Run                          Stage reached      WNS (ns) TNS (ns) Hold (ns) Over
 `signoff_2 <signoff_2.rst>`_ sign-off           -1.197   (f)      +0.017              0 (g)   
 `grt_4 <grt_4.rst>`_         global route (h)   -0.635   -8.6     +0.100    0 edges   not run
 `cts_4 <cts_4.rst>`_         clock tree, repair -0.784   -47.6    +0.100              not run
-`grt_5 <grt_5.rst>`_         global route       -1.062   -63.3    -1.134 (i) 0 edges   not run
+`grt_5 <grt_5.rst>`_         global route       -1.062   -63.3    -1.134(i) 0 edges   not run
 ============================ ================== ======== ======== ========= ========= ======= ==========
 
 (a) Both the trial of commit fbfd86e and the frozen RTL, still in the
