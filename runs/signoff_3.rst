@@ -108,8 +108,11 @@ passed. The tree script, with sign-off's routed parasitics, failed::
 func1g5 reads the same within 0.03 ns. The trees of ``cts_4`` read 2.857
 ns and 0.461 ns for the fabric tree with the tree stage's estimate; routed,
 they read 3.399 and 0.906 ns, worse than ``route_3``'s 3.052 and 0.681
-ns. The latest registers are the route table's read registers, and the
-SRAM of way 2 now clocks after its first read register at both corners,
+ns. The port register furthest from the mean that the script names is
+way 0's read register ``entry_q[7]``, and at the tree stage the latest
+registers were the route table's read registers (``cts_4``); the routed
+latest register was not read here. The SRAM of way 2 now clocks after its
+first read register at both corners,
 against the specification's rule that the SRAM clock is never late (R15).
 The clock wires to the SRAMs and their read registers reach pins in the
 channels between the macro rows, which a placement estimate draws straight
