@@ -53,9 +53,10 @@ The tool's lines
    Total          1598618         45078            2.82%             0 /  0 /  0
    [INFO GRT-0014] Routed nets: 1005
 
-The design repair's 218 buffers, most of them for the flow's fanout
-limit, which sign-off's fanout check does not ask for, took the estimated
-setup slack from -0.578 to -1.322 ns on 702 endpoints; timing repair then
+The design repair's 218 buffers, for 114 fanout, 96 capacitance and 16
+slew violations by the flow's own limits (sign-off's fanout and
+capacitance checks had passed on this layout), took the estimated setup
+slack from -0.578 to -1.322 ns on 702 endpoints; timing repair then
 recovered it to -0.515 ns on 38. Legalization moved 522 cells, at most 127
 um. The detailed router's count of violations on the 1,004 rerouted nets,
 then after the first round of antenna diodes::
