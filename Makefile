@@ -31,9 +31,10 @@ fourstate:
 model-test:
 	python3 tests/test_model.py
 
-# Rebuild everything to GDS and through the timing ECO, then run the whole
-# sign-off and the project's own scripts on the final design
-signoff: flow-eco
+# Rebuild everything to GDS, then run the whole sign-off and the project's
+# own scripts on the final design (FINAL=eco for the timing ECO's layout,
+# after make flow-eco)
+signoff: flow-final
 	JOBS=$(JOBS) CONFIG=$(CONFIG) bash scripts/run_signoff.sh
 
 clean:

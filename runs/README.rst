@@ -29,6 +29,9 @@ Run                          Stage reached      WNS (ns) TNS (ns) Hold (ns) Over
 `grt_4 <grt_4.rst>`_         global route (h)   -0.635   -8.6     +0.100    0 edges   not run
 `cts_4 <cts_4.rst>`_         clock tree, repair -0.784   -47.6    +0.100              not run
 `grt_5 <grt_5.rst>`_         global route       -1.062   -63.3    -1.134(i) 0 edges   not run
+`route_4 <route_4.rst>`_     GDS                -0.578   -6.2     -0.250    0 edges   0 (c)
+`signoff_3 <signoff_3.rst>`_ sign-off           -0.577   -6.216   -0.250              0 (g)   
+`eco_2 <eco_2.rst>`_         ECO, routed        -2.080   -15.4    -0.003(j)           0 (k)   
 ============================ ================== ======== ======== ========= ========= ======= ==========
 
 (a) Both the trial of commit fbfd86e and the frozen RTL, still in the
@@ -45,3 +48,6 @@ corner's capacitance scaled by 1.12; the area leaves out fill cells.
 (h) From the tree stage of ``route_3``, with the layer capacitances fitted
 to the extraction; not routed. (i) Before hold repair, which this stage
 leaves to the ECO.
+(j) Output hold at apb_ready in shift; every register path meets hold.
+Sign-off's slack and electrical checks only. (k) The router's count after
+two rounds of antenna diodes; no DRC deck ran on this layout.

@@ -5,10 +5,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 config=${CONFIG:-signoff/ammer_xbar.toml}
 jobs=${JOBS:-8}
-# The placed design is the base variant's. The final layout is the ECO's,
-# or with FINAL=base the routed design before the ECO.
+# The placed design is the base variant's. The final layout is the routed
+# design, or with FINAL=eco the timing ECO on it (runs/eco_2.rst).
 results=${FLOW_RESULTS:-build/flow/results/ihp-sg13g2/ammer_xbar/base}
-final=${FINAL:-eco}
+final=${FINAL:-base}
 final_odb=build/flow/results/ihp-sg13g2/ammer_xbar/$final/6_final.odb
 out=build/signoff/full_$final
 mkdir -p build/signoff
