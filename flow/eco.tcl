@@ -1,9 +1,12 @@
 # Timing ECO on the routed database
 #
-# Repairs setup, slew and capacitance on the routed design with its own
-# extracted parasitics, keeps every wire that the repair does not touch,
-# and routes only the changed nets again. The result is written as the fill
-# stage of this variant, from which the stock report and GDS steps run.
+# Mends setup, hold, SRAM input slew and the shift-mode output hold of
+# apb_ready on the routed design with its own extracted parasitics, keeps
+# every wire that it does not touch, and routes only the changed nets
+# again. flow/README.rst lists the steps in order. The result is written as
+# the fill stage of this variant, from which the stock report and GDS steps
+# run. OpenROAD reads this file as it runs it, so it must not be edited
+# while an ECO runs.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -82,20 +85,551 @@ remove_fillers
 estimate_parasitics -placement
 ::eco_read_spef
 
-# Repair slew and capacitance, then setup with a margin for the new wires,
-# then hold again
+# Output hold of apb_ready in shift
+# In shift every output is timed against the mean arrival of the tck
+# registers, and apb_ready, launched low in the APB tree, missed its hold
+# by 0.7 ps at the fast corner (runs/signoff_3.rst). The flow's constraints
+# time the outputs in func3g only, where the APB budget leaves this output
+# several nanoseconds of setup. The shortest delay cell goes between its
+# port buffer and the port, and the ECO stops if less than 0.5 ns of setup
+# would stay.
+set apb_ready_inst ""
+foreach iterm [[[$block findBTerm apb_ready] getNet] getITerms] {
+  if { [$iterm isOutputSignal] } {
+    set apb_ready_inst [$iterm getInst]
+  }
+}
+if { $apb_ready_inst eq "" } {
+  error "eco: no cell drives apb_ready"
+}
+if { [string match sg13g2_dlygate* [[$apb_ready_inst getMaster] getName]] } {
+  # A second round finds the first round's delay cell
+  puts "ECO: apb_ready is already driven by [$apb_ready_inst getName]"
+} else {
+  set apb_ready_net [[$block findBTerm apb_ready] getNet]
+  set apb_ready_pin [get_pins -of_objects [get_cells [string map {\\ ""} [$apb_ready_inst getName]]] -filter "direction == output"]
+  set apb_ready_setup [get_property $apb_ready_pin slack_max]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets [string map {\\ ""} [$apb_ready_net getName]]] \
+    -buffer_name eco_apb_ready_delay -net_name eco_apb_ready_net
+  set apb_ready_cell [get_cells eco_apb_ready_delay*]
+  set apb_ready_after [get_property [get_pins -of_objects $apb_ready_cell -filter "direction == output"] slack_max]
+  if { $apb_ready_after < 0.5 } {
+    error [format "eco: a delay cell before apb_ready leaves %.3f ns of setup" $apb_ready_after]
+  }
+  puts [format "ECO: delay cell before apb_ready, setup %.3f to %.3f ns" $apb_ready_setup $apb_ready_after]
+}
+
+# Chains of buffers in series
+# Setup repair strings buffers in series on side paths, each driving only
+# the next, and a placement estimate hides what the chain itself costs. The
+# routed design held a chain of 40 (rebuffer45537 to rebuffer45582), which
+# alone gave g_port[0]'s flush_active_q its -0.505 ns, and the last ECO built
+# one of 43 (runs/eco_2.rst). This returns every buffer of a chain of more
+# than three whose output drives only the next cell, among the buffers
+# that the filter accepts. Delay cells, which hold repair places on
+# purpose, and clock nets are left alone.
+proc ::eco_single_load { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0 } {
+        return "NULL"
+      }
+      foreach other [$net getITerms] {
+        if { [$other isInputSignal] } {
+          return [$other getInst]
+        }
+      }
+    }
+  }
+  return "NULL"
+}
+proc ::eco_chain_member { inst accept } {
+  if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK") } {
+      return 0
+    }
+  }
+  return [{*}$accept $inst]
+}
+proc ::eco_buffer_chains { accept } {
+  set block [ord::get_db_block]
+  set members {}
+  set chains 0
+  foreach inst [$block getInsts] {
+    if { ![::eco_chain_member $inst $accept] } {
+      continue
+    }
+    # Start only at the head of a chain
+    set head 1
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        foreach other [[$iterm getNet] getITerms] {
+          if { [$other isOutputSignal] } {
+            set driver [$other getInst]
+            if { [::eco_chain_member $driver $accept] && [::eco_single_load $driver] eq $inst } {
+              set head 0
+            }
+          }
+        }
+      }
+    }
+    if { !$head } {
+      continue
+    }
+    set chain {}
+    set current $inst
+    while { 1 } {
+      set next [::eco_single_load $current]
+      if { $next eq "NULL" } {
+        break
+      }
+      lappend chain [$current getName]
+      if { ![::eco_chain_member $next $accept] } {
+        break
+      }
+      set current $next
+    }
+    if { [llength $chain] > 3 } {
+      incr chains
+      puts "ECO: chain of [llength $chain] buffers from [lindex $chain 0] to [lindex $chain end]"
+      lappend members {*}$chain
+    }
+  }
+  return $members
+}
+proc ::eco_remove_buffers { names } {
+  # remove_buffers with no argument strips every buffer, the tree too
+  if { [llength $names] == 0 } {
+    return
+  }
+  set plain [lmap name $names { string map {\\ ""} $name }]
+  set cells [get_cells $plain]
+  if { [llength $cells] != [llength $names] } {
+    error "eco: [llength $names] buffers to remove, [llength $cells] found"
+  }
+  remove_buffers {*}$plain
+}
+proc ::eco_any_buffer { inst } {
+  return 1
+}
+set old_chains [::eco_buffer_chains ::eco_any_buffer]
+puts "ECO: [llength $old_chains] buffers in chains in the routed design"
+::eco_remove_buffers $old_chains
+puts "ECO: slack with the chains removed"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Buffer the SRAM inputs whose routed wires break the slew limit
+# The SRAMs' input pins carry their slew limit (0.5952 ns at the slow
+# corner) on the bus, and repair from a placement estimate never saw the
+# routed detours that break it (runs/eco_2.rst): the data words run to the
+# pins of two macro rows that face one channel, and the wires reach that
+# channel round the macro column. Each pin within 20% of the limit gets a
+# buffer in its channel, beside its pin, which drives that pin and every
+# other SRAM pin of the same net in the same channel (the two rows' pins of
+# one channel lie 100.3 um apart); the long wire then ends at one buffer
+# input. The clock pin of an SRAM gets a clock buffer of its own, which
+# clocks that SRAM a buffer's delay later; its read registers hang at least
+# one leaf buffer lower.
+set ::eco_slew_margin 0.8
+proc ::eco_pin_xy { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set eco_channel_offset 8.0
+set eco_slow_pins {}
+foreach macro [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"] {
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if { $slew ne "" && $slew >= 0.5952 * $::eco_slew_margin } {
+      lappend eco_slow_pins [list $pin $slew]
+    }
+  }
+}
+set eco_sram_buffers 0
+set eco_buffered {}
+foreach item $eco_slow_pins {
+  lassign $item pin slew
+  set pin_name [get_full_name $pin]
+  if { [dict exists $eco_buffered $pin_name] } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm eq "NULL" || $iterm eq "" } {
+    error "eco: no database pin for $pin_name"
+  }
+  set net [$iterm getNet]
+  lassign [::eco_pin_xy $iterm] x y
+  set is_clock [string match */A_CLK $pin_name]
+  set loads {}
+  set xs 0.0
+  set ys 0.0
+  set nudge 0.0
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if { [[$inst getMaster] getType] ne "BLOCK" || [$other getIoType] ne "INPUT" } {
+      continue
+    }
+    if { $is_clock && $other ne $iterm } {
+      continue
+    }
+    lassign [::eco_pin_xy $other] ox oy
+    if { abs($oy - $y) > 110 * $dbu } {
+      continue
+    }
+    set oname [string map {\\ ""} "[$inst getName]/[[$other getMTerm] getName]"]
+    if { [lsearch -exact $loads $oname] >= 0 } {
+      continue
+    }
+    lappend loads $oname
+    dict set eco_buffered $oname 1
+    set xs [expr { $xs + $ox }]
+    set ys [expr { $ys + $oy }]
+    # R0 macros have their pins on the lower edge, MX ones on the upper
+    set nudge [expr { $nudge + ([$inst getOrient] eq "MX" ? 1.0 : -1.0) }]
+  }
+  if { [llength $loads] == 0 } {
+    error "eco: $pin_name is not among its own net's SRAM pins"
+  }
+  set bx [expr { $xs / [llength $loads] / double($dbu) }]
+  set by [expr { $ys / [llength $loads] / double($dbu) }]
+  if { $nudge > 0 } {
+    set by [expr { $by + $eco_channel_offset }]
+  } elseif { $nudge < 0 } {
+    set by [expr { $by - $eco_channel_offset }]
+  }
+  set cell [expr { $is_clock ? "sg13g2_buf_16" : "sg13g2_buf_4" }]
+  set load_pins [get_pins $loads]
+  if { [llength $load_pins] != [llength $loads] } {
+    error "eco: [llength $loads] SRAM pins for $pin_name, [llength $load_pins] found"
+  }
+  incr eco_sram_buffers
+  puts [format "ECO: %s slew %.3f ns, %s at (%.1f, %.1f) for %s" $pin_name $slew $cell $bx $by $loads]
+  insert_buffer -buffer_cell $cell -load_pins $load_pins -location [list $bx $by] \
+    -buffer_name eco_sram_buf_$eco_sram_buffers -net_name eco_sram_net_$eco_sram_buffers
+}
+puts "ECO: $eco_sram_buffers SRAM input buffers"
+
+# Useful skew at the endpoints that repair left
+# Where a register or a clock gate still misses setup, and every path that
+# its clock launches has slack to spare, a delay cell beside its clock pin
+# clocks it later. The worst misses after repair are gating checks of
+# split clock gates, which the tree clocks about 1 ns ahead of the
+# registers that drive their enables, and manager registers at the end of
+# long routed nets (runs/signoff_3.rst). The delay is chosen from the three
+# delay cells, the shortest that meets the endpoint; a cell is kept only
+# if the launched paths keep 0.05 ns of setup slack and the data inputs of
+# the delayed registers lose no more hold slack than the hold repair below
+# can give back (down to -0.15 ns at either corner). Every register and
+# SRAM under a delayed clock gate counts as launched and as a data input.
+proc ::eco_slack { pin kind } {
+  set value [get_property $pin $kind]
+  if { $value eq "" || ![string is double -strict $value] } {
+    return 1e9
+  }
+  return $value
+}
+proc ::eco_clock_sinks { inst } {
+  # Registers clocked through a clock gate's output, through clock buffers
+  set sinks {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set seen {}
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set sink [$iterm getInst]
+      set master [[$sink getMaster] getName]
+      if { [[$sink getMaster] getType] eq "BLOCK" } {
+        lappend sinks $sink
+      } elseif { [[$sink getMaster] isSequential] } {
+        lappend sinks $sink
+        if { [string match *lgcp* $master] } {
+          foreach out [$sink getITerms] {
+            if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+              lappend nets [$out getNet]
+            }
+          }
+        }
+      } elseif { [string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+                 || [string match sg13g2_dlygate* $master] } {
+        foreach out [$sink getITerms] {
+          if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+proc ::eco_sta_pins { inst direction } {
+  set name [string map {\\ ""} [$inst getName]]
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == $direction"] {
+    set port [get_property $pin lib_pin_name]
+    if { $direction eq "input" && $port in {CLK RESET_B SET_B A_CLK B_CLK} } {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+proc ::eco_worst { pins kind } {
+  set worst 1e9
+  foreach pin $pins {
+    set worst [expr { min($worst, [::eco_slack $pin $kind]) }]
+  }
+  return $worst
+}
+proc ::eco_skew_insert { cell clock_pin location cell_name attempt } {
+  insert_buffer -buffer_cell $cell -load_pins $clock_pin -location $location \
+    -buffer_name $cell_name -net_name eco_skew_net_${attempt}_
+  set kept [get_cells ${cell_name}*]
+  if { [llength $kept] != 1 } {
+    error "eco: [llength $kept] cells named ${cell_name}*"
+  }
+}
+proc ::eco_skew_remove { cell_name } {
+  set kept [get_full_name [get_cells ${cell_name}*]]
+  remove_buffers $kept
+  if { [llength [get_cells -quiet $kept]] > 0 } {
+    error "eco: $kept could not be removed"
+  }
+}
+# Names of earlier rounds' cells stay in the database, so the counters
+# that name new ones start above them
+proc ::eco_last_index { prefix } {
+  set last 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp "^${prefix}(\\d+)_" [$inst getName] -> index] && $index > $last } {
+      set last $index
+    }
+  }
+  return $last
+}
+set ::eco_skew_attempts [::eco_last_index eco_skew_]
+proc ::eco_useful_skew { margin } {
+  set block [ord::get_db_block]
+  set targets {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || $iterm eq "" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { ![[$inst getMaster] isSequential] || [[$inst getMaster] getType] eq "BLOCK" } {
+      continue
+    }
+    if { ![dict exists $targets [$inst getName]] } {
+      dict set targets [$inst getName] [list $inst $pin]
+    }
+  }
+  puts "ECO: useful skew, [dict size $targets] registers and clock gates below $margin ns"
+  set delayed 0
+  dict for {name item} $targets {
+    set attempt [incr ::eco_skew_attempts]
+    lassign $item inst endpoint
+    set start [::eco_slack $endpoint slack_max]
+    set sinks [list $inst]
+    if { [string match *lgcp* [[$inst getMaster] getName]] } {
+      set sinks [::eco_clock_sinks $inst]
+    }
+    set launched {}
+    set inputs {}
+    foreach sink $sinks {
+      lappend launched {*}[::eco_sta_pins $sink output]
+      if { ![string match *lgcp* [[$sink getMaster] getName]] } {
+        lappend inputs {*}[::eco_sta_pins $sink input]
+      }
+    }
+    set launch_before [::eco_worst $launched slack_max]
+    set hold_before [::eco_worst $inputs slack_min]
+    set clock_pin [get_pins [string map {\\ ""} $name]/CLK]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set cell_name eco_skew_${attempt}_
+    set best ""
+    set location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    foreach cell {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+      ::eco_skew_insert $cell $clock_pin $location $cell_name $attempt
+      set now [::eco_slack $endpoint slack_max]
+      set launch [::eco_worst $launched slack_max]
+      set hold [::eco_worst $inputs slack_min]
+      ::eco_skew_remove $cell_name
+      if { !($launch >= 0.05 && ($hold >= -0.15 || $hold >= $hold_before)) } {
+        break
+      }
+      set best $cell
+      if { $now >= 0 } {
+        break
+      }
+    }
+    if { $best ne "" } {
+      ::eco_skew_insert $best $clock_pin $location $cell_name $attempt
+      set now [::eco_slack $endpoint slack_max]
+      set launch [::eco_worst $launched slack_max]
+      set hold [::eco_worst $inputs slack_min]
+      puts [format "ECO: %s %s, setup %.3f to %.3f ns, launched %.3f to %.3f, hold %.3f to %.3f (%d sinks)" \
+        $name $best $start $now $launch_before $launch $hold_before $hold [llength $sinks]]
+      incr delayed
+    } else {
+      puts [format "ECO: %s left, setup %.3f ns, launched %.3f, hold %.3f" $name $start $launch_before $hold_before]
+    }
+  }
+  puts "ECO: $delayed clocks delayed"
+}
+
+# Useful skew first in a second round
+# A second round starts from a layout that the first round mended, whose
+# extraction is then the most accurate view there is. Its setup repair,
+# working on estimated nets, took three endpoints of -0.019 ns to +0.028 ns
+# by pin swaps, and routed they read -0.090 ns (runs/eco_6.rst). With
+# ECO_SKEW_FIRST set, useful skew runs on the extracted timing before any
+# repair.
+if { [info exists ::env(ECO_SKEW_FIRST)] && $::env(ECO_SKEW_FIRST) } {
+  ::eco_useful_skew $::env(ECO_SETUP_MARGIN)
+  ::eco_useful_skew $::env(ECO_SETUP_MARGIN)
+  sta::delays_invalid
+  puts "ECO: slack after useful skew on the extracted timing"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}
+
+# Repair setup, then hold
+# Design repair is not run: its fanout and capacitance repair by the flow's
+# tighter limits added 218 buffers and took setup from -0.578 to -1.322 ns
+# on the last attempt, where sign-off's own limits were met (runs/eco_2.rst).
+# Gate cloning is left out, since it changes nets that are only estimated
+# here.
 set ::env(TNS_END_PERCENT) 100
 if { ![info exists ::env(ECO_SETUP_MARGIN)] } {
   error "eco: ECO_SETUP_MARGIN is not set"
 }
-set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_gate_cloning -verbose
+puts "ECO: slack after setup repair, changed nets estimated from placement"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+# Take out chains that the repair built, then repair by sizing only
+proc ::eco_new_buffer { inst } {
+  return [expr { ![dict exists $::eco_before [$inst getName]] }]
+}
+set ::eco_before $before
+set new_chains [::eco_buffer_chains ::eco_new_buffer]
+puts "ECO: [llength $new_chains] new buffers in chains"
+if { [llength $new_chains] > 0 } {
+  ::eco_remove_buffers $new_chains
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -skip_gate_cloning -skip_buffering -verbose
+}
+# Buffer slow drivers on the failing paths
+# Where a failing path passes an output whose slew is over 0.8 ns at the
+# slow corner, a gate of the smallest size (several, such as nand4_1 and
+# o21ai_1, come in no other) drives a long routed wire, and a placement
+# estimate of that wire led repair to leave it: on the layout of
+# runs/eco_3.rst a nand4_1 took 1.30 ns into 86.6 fF on the worst path. A
+# buffer beside the gate then drives the wire. It is kept only if the
+# path's endpoint gains; buffers and delay cells are left alone.
+proc ::eco_buffer_slow_drivers { margin } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set endpoint [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] ne "output" || [get_property $pin is_port] } {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if { $slew eq "" || $slew < 0.8 } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set lib_cell [get_lib_cells -of_objects $cell]
+      if { [get_property $lib_cell is_buffer] } {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set name [get_full_name $net]
+      if { ![dict exists $nets $name] } {
+        dict set nets $name [list $net $pin $endpoint $slew]
+      }
+    }
+  }
+  puts "ECO: [dict size $nets] slow drivers on paths below $margin ns"
+  set count [::eco_last_index eco_drive_]
+  dict for {name item} $nets {
+    lassign $item net pin endpoint slew
+    set before [::eco_slack $endpoint slack_max]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    incr count
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name eco_drive_${count}_ -net_name eco_drive_net_${count}_
+    set after [::eco_slack $endpoint slack_max]
+    set driver [get_full_name $pin]
+    if { $after > $before } {
+      puts [format "ECO: %s slew %.3f ns, buffered, endpoint %.3f to %.3f ns" $driver $slew $before $after]
+    } else {
+      set buffer [get_full_name [get_cells eco_drive_${count}_*]]
+      remove_buffers $buffer
+      if { [llength [get_cells -quiet $buffer]] > 0 } {
+        error "eco: $buffer could not be removed"
+      }
+      puts [format "ECO: %s slew %.3f ns, left, endpoint %.3f ns with a buffer" $driver $slew $after]
+    }
+  }
+}
+::eco_buffer_slow_drivers $::env(ECO_SETUP_MARGIN)
+sta::delays_invalid
+puts "ECO: slack after buffering slow drivers"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+# A second pass takes the registers whose own launched paths were
+# repaired by delaying the registers that they drive.
+::eco_useful_skew $::env(ECO_SETUP_MARGIN)
+::eco_useful_skew $::env(ECO_SETUP_MARGIN)
+# The edits leave the incremental worst slack stale (it read -22.6 ns where
+# no path group held one worse than -0.5 ns), so every delay is computed
+# again
+sta::delays_invalid
+puts "ECO: slack after useful skew"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+sta::delays_invalid
 puts "ECO: slack after repair, changed nets estimated from placement"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -slack_max -1.0 -digits 3
+report_check_types -max_slew -max_capacitance -violators
 
 # Legalize only new and resized cells
 # Every other placed cell is locked during legalization, so that the
@@ -200,6 +734,63 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.05
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -congestion_iterations 60 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# Estimate the result from the global route before the detailed route
+# The changed nets take their parasitics from the global route, every other
+# net keeps the routed extraction, read from a copy without the changed
+# nets. This is a forecast printed for the log; sign-off judges the result.
+proc ::eco_kept_spef { source target touched } {
+  set drop {}
+  foreach name $touched {
+    dict set drop [string map {\\ ""} $name] 1
+  }
+  set in [open $source r]
+  set out [open $target w]
+  set indices {}
+  set skipping 0
+  set dropped 0
+  while { [gets $in line] >= 0 } {
+    if { [string index $line 0] eq "*" } {
+      if { [regexp {^\*([0-9]+) (\S+)$} $line -> index name] } {
+        if { [dict exists $drop [string map {\\ ""} $name]] } {
+          dict set indices "*$index" 1
+        }
+      } elseif { [regexp {^\*D_NET (\S+) } $line -> key] } {
+        set skipping [dict exists $indices $key]
+        if { $skipping } {
+          incr dropped
+        }
+      }
+    }
+    if { !$skipping } {
+      puts $out $line
+    }
+    if { $skipping && [string match {\*END*} $line] } {
+      set skipping 0
+    }
+  }
+  close $in
+  close $out
+  return $dropped
+}
+set kept_slow [file join $::env(RESULTS_DIR) eco_kept_slow.spef]
+set kept_fast [file join $::env(RESULTS_DIR) eco_kept_fast.spef]
+set dropped [::eco_kept_spef $::eco_spef_slow $kept_slow [dict keys $touched]]
+::eco_kept_spef $::eco_spef_fast $kept_fast [dict keys $touched]
+puts "ECO: $dropped of [dict size $touched] changed nets left out of the kept extraction"
+if { [catch { estimate_parasitics -global_routing } message] } {
+  puts "ECO: no forecast from the global route: $message"
+} else {
+  read_spef -corner slow $kept_slow
+  read_spef -corner fast $kept_fast
+  puts "ECO: forecast, changed nets from the global route"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+  report_check_types -max_slew -max_capacitance -violators
+}
+
 set ::all_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$::all_args
 

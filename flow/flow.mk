@@ -124,25 +124,41 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call stamp,5_2,$(FLOW
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
-# Timing ECO on the routed database, in a variant of its own
-# The ECO repairs setup, slew and capacitance with the routed design's own
-# extraction and routes only the nets that it changed; its result is the
-# final layout that sign-off reads.
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ammer_xbar/eco
-ECO_SETUP_MARGIN ?= 0.05
-ORFS_ECO = TMPDIR=/tmp ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=$(FLOW_THREADS)
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(call stamp,eco,$(FLOW_DIR)/eco.tcl \
-    $(FLOW_HOOKS)/detail_route_antennas.tcl $(FLOW_HOOKS)/corner_rc.tcl)
-	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/ammer_xbar/eco $(FLOW_WORK)/reports/ihp-sg13g2/ammer_xbar/eco
-	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/floorplan/eco
-	cp $(FLOW_PLAN)/floorplan.* $(FLOW_WORK)/floorplan/eco/
-	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef \
-	  $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
-	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS_ECO) do-6_report do-gds
-flow-eco: $(ECO_RESULTS)/6_final.gds
+# Timing ECO on the routed database, in variants of their own
+# The ECO mends setup, hold and slew with the routed design's own
+# extraction and routes only the nets that it changed (flow/eco.tcl). The
+# first round (variant eco) starts from the routed design, the second
+# (variant eco2) from the first round's layout with its new extraction and
+# useful skew ahead of any repair, and the second round's layout is the
+# final one that sign-off reads.
+ECO_SETUP_MARGIN ?= 0.1
+# The detailed router's result depends on its thread count, so the ECO
+# runs at a fixed one
+ECO_THREADS = 8
+eco_results = $(FLOW_WORK)/results/ihp-sg13g2/ammer_xbar/$(1)
+orfs_eco = TMPDIR=/tmp ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_THREADS)
+ECO_INPUTS = $(FLOW_DIR)/eco.tcl $(FLOW_HOOKS)/detail_route_antennas.tcl $(FLOW_HOOKS)/corner_rc.tcl
+
+# Recipe of one round: variant $(1) from the results folder $(2), with the
+# settings $(3)
+define eco_round
+	rm -rf $(call eco_results,$(1)) $(FLOW_WORK)/logs/ihp-sg13g2/ammer_xbar/$(1) \
+	  $(FLOW_WORK)/reports/ihp-sg13g2/ammer_xbar/$(1)
+	mkdir -p $(call eco_results,$(1)) $(FLOW_WORK)/floorplan/$(1)
+	cp $(FLOW_PLAN)/floorplan.* $(FLOW_WORK)/floorplan/$(1)/
+	cp $(2)/6_final.odb $(2)/6_final.sdc $(2)/6_final.spef $(FLOW_RESULTS)/1_2_yosys.v \
+	  $(call eco_results,$(1))/
+	$(3) $(call orfs_eco,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc
+	$(call orfs_eco,$(1)) do-6_report do-gds
+endef
+
+$(call eco_results,eco)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(call stamp,eco,$(ECO_INPUTS))
+	$(call eco_round,eco,$(FLOW_RESULTS))
+$(call eco_results,eco2)/6_final.gds: $(call eco_results,eco)/6_final.gds $(call stamp,eco2,$(ECO_INPUTS))
+	$(call eco_round,eco2,$(call eco_results,eco),ECO_SKEW_FIRST=1)
+flow-eco: $(call eco_results,eco2)/6_final.gds
 
 flow-cts: $(FLOW_RESULTS)/4_cts.odb
 flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
