@@ -31,10 +31,11 @@ fourstate:
 model-test:
 	python3 tests/test_model.py
 
-# Rebuild everything to GDS, then run the whole sign-off and the project's
-# own scripts on the final design (FINAL=eco for the timing ECO's layout,
-# after make flow-eco)
-signoff: flow-final
+# Rebuild everything to GDS and both rounds of the timing ECO on the routed
+# design, then run the whole sign-off and the project's own scripts on the
+# second round's layout, the final one (FINAL=eco judges the first round,
+# FINAL=base the routed design before the ECO)
+signoff: flow-eco
 	JOBS=$(JOBS) CONFIG=$(CONFIG) bash scripts/run_signoff.sh
 
 clean:

@@ -32,6 +32,13 @@ Run                          Stage reached      WNS (ns) TNS (ns) Hold (ns) Over
 `route_4 <route_4.rst>`_     GDS                -0.578   -6.2     -0.250    0 edges   0 (c)
 `signoff_3 <signoff_3.rst>`_ sign-off           -0.577   -6.216   -0.250              0 (g)   
 `eco_2 <eco_2.rst>`_         ECO, routed        -2.080   -15.4    -0.003(j)           0 (k)   
+`eco_3 <eco_3.rst>`_         ECO, routed        -0.467   -3.159   -0.003(j)           0 (l)   
+`eco_4 <eco_4.rst>`_         ECO, routed        -0.409   -1.433   +0.022              0 (l)   
+`eco_5 <eco_5.rst>`_         ECO round 1        -0.019   -0.033   +0.021              0 (l)   
+`signoff_4 <signoff_4.rst>`_ sign-off           -0.019   -0.033   +0.021              0 (g)   
+`eco_6 <eco_6.rst>`_         ECO round 2        -0.090   -0.311   +0.021              0 (l)   
+`eco_7 <eco_7.rst>`_         ECO round 2, final +0.114   0        +0.022              0 (g)   
+`signoff_5 <signoff_5.rst>`_ sign-off, PASS     +0.114   0        +0.022              0 (g)   
 ============================ ================== ======== ======== ========= ========= ======= ==========
 
 (a) Both the trial of commit fbfd86e and the frozen RTL, still in the
@@ -51,3 +58,6 @@ leaves to the ECO.
 (j) Output hold at apb_ready in shift; every register path meets hold.
 Sign-off's slack and electrical checks only. (k) The router's count after
 two rounds of antenna diodes; no DRC deck ran on this layout.
+(l) Sign-off's slack and electrical checks only, every mode and corner;
+the router's count after its antenna rounds. From ``eco_3`` on, every row
+gives sign-off's figures.

@@ -6,14 +6,14 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ammer_xbar/base/1_2_yosys.v"
-# The final layout is the routed design (variant base); -D final=eco reads
-# the timing ECO on it (flow/eco.tcl), which met hold but left setup worse
-# (runs/eco_2.rst)
+# The final layout is the second round of the timing ECO on the routed
+# design (variant eco2, flow/eco.tcl, runs/eco_6.rst); -D final=eco reads
+# the first round and -D final=base the routed design before the ECO
 odb = "build/flow/results/ihp-sg13g2/ammer_xbar/$final/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/ammer_xbar/$final/6_final.gds"
 
 [vars]
-final = "base"
+final = "eco2"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
