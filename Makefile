@@ -5,9 +5,10 @@ export TMPDIR ?= /tmp
 CONFIG := signoff/ammer_xbar.toml
 JOBS ?= 8
 
-.PHONY: all ci check-function check-early fourstate model signoff clean murphi-cases rate-switch scan-shift
+.PHONY: all ci check-function check-early fourstate model signoff handoff handoff-views check-handoff clean \
+  murphi-cases rate-switch scan-shift
 
-all: signoff
+all: handoff
 
 -include flow/flow.mk
 -include model/model.mk
@@ -37,6 +38,20 @@ model-test:
 # FINAL=base the routed design before the ECO)
 signoff: flow-eco
 	JOBS=$(JOBS) CONFIG=$(CONFIG) bash scripts/run_signoff.sh
+
+# Write the hand-off views of the final layout (GDS, LEF, netlists, SPEF,
+# SDC and Liberty by mode and corner) into build/handoff and check them
+# against each other. The SPEF files are the sign-off run's own extraction,
+# so the views follow the sign-off; handoff-views writes them from the
+# sign-off run that is already there.
+handoff: signoff
+	JOBS=$(JOBS) bash scripts/write_handoff.sh
+
+handoff-views:
+	JOBS=$(JOBS) bash scripts/write_handoff.sh
+
+check-handoff:
+	python3 scripts/check_handoff.py build/handoff
 
 clean:
 	rm -rf build/*

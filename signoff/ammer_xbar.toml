@@ -1,7 +1,7 @@
 include = "signoff/ammer_xbar.limits.toml"
 design = "design.json"
 
-# Flat block with eight SRAM macros, three modes at three corners
+# Flat block with six SRAM macros (ROUTE_WAYS = 6), three modes at three corners
 patience = 4
 
 [files]

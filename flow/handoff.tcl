@@ -1,0 +1,104 @@
+# Hand-off views of the final layout
+#
+# One OpenROAD session writes one kind of view, chosen by VIEW:
+#   physical  the LEF abstract and the netlists, with and without supplies
+#   sdc       the constraints of one mode (MODE), written flat
+#   timing    the Liberty timing model of one mode (MODE) at one corner
+#             (CORNER), with that corner's extracted parasitics (SPEF)
+# ODB names the final database and OUT the file to write; the physical
+# view writes OUT.lef, OUT.v and OUT.pg.v.
+#
+# A timing model is written in a session that has loaded only its own
+# corner: with two corners loaded, a model can take the other corner's
+# clock arrivals. Its constraints leave out set_driving_cell, because the
+# model would count the driving cell of the clock port into every arc, and
+# the chip's own driver is added again wherever the model is used. The
+# forwarded clock link_clk_out is defined on the port itself, which the
+# model would turn into an arc from the port to itself; without that
+# definition the model carries the link clock to the port as a
+# clock-to-output arc.
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_256x64_c2_bm_bist
+set view $::env(VIEW)
+set out $::env(OUT)
+
+# Liberty of each corner, standard cells and SRAMs
+array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+array set supply {slow 1.08 typ 1.20 fast 1.32}
+
+proc read_constraints {mode} {
+  global root
+  set ::env(SIGNOFF_MODE) $mode
+  set ::clock_tree_built 1
+  source $root/constraints/ammer_xbar.sdc
+  source $root/constraints/scan.sdc
+}
+
+# Make the supply ports of a timing model supply pins
+# write_timing_model gives VDD and VSS as plain input pins. They become
+# pg_pin groups on a voltage map at the corner's supply voltage, as in the
+# kit's own libraries.
+proc supply_pins {file voltage} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set count 0
+  foreach {name type value} [list VDD primary_power $voltage VSS primary_ground 0.0] {
+    set pattern "pin\\(\"$name\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+    incr count [regsub $pattern $text "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $type;\n    }" text]
+    set map "  voltage_map ($name, $value);\n"
+    incr count [regsub {(\n  nom_voltage[^\n]*\n)} $text "\\1$map" text]
+  }
+  if {$count != 4} {
+    error "handoff.tcl: supply pins of $file not found"
+  }
+  set handle [open $file w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+switch $view {
+  physical {
+    read_db $::env(ODB)
+    write_abstract_lef -bloat_occupied_layers $out.lef
+    write_verilog $out.v
+    write_verilog -include_pwr_gnd $out.pg.v
+  }
+  sdc {
+    set corner slow
+    define_corners $corner
+    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
+    read_liberty -corner $corner $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
+    read_db $::env(ODB)
+    read_constraints $::env(MODE)
+    write_sdc -no_timestamp -digits 4 $out
+  }
+  timing {
+    set corner $::env(CORNER)
+    set mode $::env(MODE)
+    define_corners $corner
+    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
+    read_liberty -corner $corner $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
+    read_db $::env(ODB)
+    rename set_driving_cell ::handoff_set_driving_cell
+    proc set_driving_cell {args} {}
+    read_constraints $mode
+    rename set_driving_cell {}
+    rename ::handoff_set_driving_cell set_driving_cell
+    set forwarded [get_clocks -quiet link_clk_out]
+    if {$forwarded ne ""} {
+      delete_generated_clock $forwarded
+    }
+    read_spef -corner $corner $::env(SPEF)
+    set_propagated_clock [all_clocks]
+    write_timing_model -library_name ammer_xbar_${mode}_$corner -cell_name ammer_xbar $out
+    supply_pins $out $supply($corner)
+  }
+  default {
+    error "handoff.tcl: unknown view $view (physical, sdc or timing)"
+  }
+}
+puts "handoff.tcl: wrote the $view view to $out"

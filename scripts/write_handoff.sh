@@ -1,0 +1,107 @@
+#!/usr/bin/env bash
+# Hand-off views of the final layout for chip integration
+#
+# Writes build/handoff/: the GDS, the LEF abstract, the netlist with and
+# without supplies, the SPEF of each corner, the constraints of each mode
+# and a Liberty timing model for each mode and corner, with a manifest, and
+# then checks them with scripts/check_handoff.py.
+#
+# The SPEF files are the sign-off run's own extraction of the same layout,
+# so the timing models rest on the parasitics that were signed off. They are
+# taken only if the sign-off run read this very database: run 'make
+# signoff' first.
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+final=${FINAL:-eco2}
+jobs=${JOBS:-4}
+results=build/flow/results/ihp-sg13g2/ammer_xbar/$final
+signoff_out=build/signoff/full_$final
+out=build/handoff
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+export TMPDIR=${TMPDIR:-/tmp}
+
+corners=(slow typ fast)
+declare -A spef=(
+  [slow]=slow_1p08V_125C.spef
+  [typ]=typ_1p20V_25C.spef
+  [fast]=fast_1p32V_m40C.spef
+)
+modes=(func3g func1g5 shift)
+
+# Check the inputs
+for file in "$results/6_final.odb" "$results/6_final.gds" "$signoff_out/layout/final.odb"; do
+  if [[ ! -f "$file" ]]; then
+    echo "write_handoff: $file is missing; run 'make signoff' first"
+    exit 1
+  fi
+done
+if ! cmp -s "$results/6_final.odb" "$signoff_out/layout/final.odb"; then
+  echo "write_handoff: the sign-off run in $signoff_out read another database than $results/6_final.odb;" \
+    "run 'make signoff' again"
+  exit 1
+fi
+for corner in "${corners[@]}"; do
+  if [[ ! -s "$signoff_out/parasitics/${spef[$corner]}" ]]; then
+    echo "write_handoff: $signoff_out/parasitics/${spef[$corner]} is missing"
+    exit 1
+  fi
+done
+
+rm -rf "$out"
+mkdir -p "$out/logs"
+
+# Copy the layout and the parasitics
+cp "$results/6_final.gds" "$out/ammer_xbar.gds"
+for corner in "${corners[@]}"; do
+  cp "$signoff_out/parasitics/${spef[$corner]}" "$out/ammer_xbar.$corner.spef"
+done
+
+# Write the OpenROAD views, several sessions at a time
+# Each line is one session: the view, the mode, the corner and the output.
+sessions=("physical - - $out/ammer_xbar")
+for mode in "${modes[@]}"; do
+  sessions+=("sdc $mode - $out/ammer_xbar.$mode.sdc")
+  for corner in "${corners[@]}"; do
+    sessions+=("timing $mode $corner $out/ammer_xbar.$mode.$corner.lib")
+  done
+done
+run_session() {
+  local view=$1 mode=$2 corner=$3 file=$4
+  local log="$out/logs/$(basename "$file").log"
+  local spef_file=""
+  [[ "$corner" != "-" ]] && spef_file="$out/ammer_xbar.$corner.spef"
+  if VIEW=$view MODE=$mode CORNER=$corner ODB="$results/6_final.odb" SPEF="$spef_file" OUT="$file" \
+       openroad -exit -no_init -threads 2 flow/handoff.tcl > "$log" 2>&1 \
+     && grep -q "^handoff.tcl: wrote" "$log"; then
+    echo "write_handoff: $view $mode $corner written"
+  else
+    echo "write_handoff: $view $mode $corner FAILED, see $log"
+    return 1
+  fi
+}
+export -f run_session
+export results out
+status=0
+printf '%s\n' "${sessions[@]}" | xargs -P "$jobs" -L 1 bash -c 'run_session "$@"' _ || status=1
+if [[ $status -ne 0 ]]; then
+  echo "write_handoff: a session failed"
+  exit 1
+fi
+
+# Write the manifest
+{
+  echo "AMMER-XBAR hand-off views"
+  echo "========================="
+  echo
+  echo "Written by scripts/write_handoff.sh from the layout of flow variant"
+  echo "$final, commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- rtl flow constraints scripts || echo ' with local changes')."
+  echo "The SPEF files are the sign-off run's extraction ($signoff_out)."
+  echo
+  echo "::"
+  echo
+  (cd "$out" && sha256sum ammer_xbar.* | sed 's/^/   /')
+} > "$out/MANIFEST.rst"
+
+python3 scripts/check_handoff.py "$out"
