@@ -5,7 +5,8 @@ export TMPDIR ?= /tmp
 CONFIG := signoff/ammer_xbar.toml
 JOBS ?= 8
 
-.PHONY: all ci check-function check-early fourstate model signoff handoff handoff-views check-handoff clean \
+.PHONY: all ci check-function check-early fourstate model signoff handoff handoff-views check-handoff \
+  check-antenna test-antenna-check clean \
   murphi-cases rate-switch scan-shift
 
 all: handoff
@@ -52,6 +53,19 @@ handoff-views:
 
 check-handoff:
 	python3 scripts/check_handoff.py build/handoff
+
+# Antenna check of the final GDS with the kit's deck made stricter (also a
+# part of make signoff), and the same check on a gate with no diode, on
+# which it must fail
+FINAL ?= eco2
+check-antenna:
+	bash scripts/check_antenna_strict.sh build/flow/results/ihp-sg13g2/ammer_xbar/$(FINAL)/6_final.gds \
+	  ammer_xbar build/signoff/antenna_$(FINAL)
+
+test-antenna-check:
+	mkdir -p build/antenna_case
+	$${PYTHON_EXE:-python3} tests/cases/antenna_gate.py build/antenna_case/case.gds
+	! THREADS=2 bash scripts/check_antenna_strict.sh build/antenna_case/case.gds antenna_case build/antenna_case/check
 
 clean:
 	rm -rf build/*

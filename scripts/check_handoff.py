@@ -13,7 +13,10 @@ Reads the folder that scripts/write_handoff.sh writes and fails unless:
   arrival, has setup and hold arcs, and no arc related to its own pin;
 - the slow model's clock tree arrivals lie above the fast model's;
 - each mode's constraints create that mode's clocks and no other;
-- OpenROAD reads every Liberty model and the LEF without an error.
+- OpenROAD reads every Liberty model and the LEF without an error;
+- sample ports, timed through each model in a harness, have the setup and
+  hold requirements of flat timing within 5 ps and output arrivals from 5
+  ps earlier to 60 ps later (the model lumps the output net).
 
 A file that can't be read or parsed fails the check.
 """
@@ -191,6 +194,47 @@ def gds_top(path):
     return lines[0].split(), [float(x) for x in lines[1].split()]
 
 
+# How far timing through a model may lie from flat timing, in ns: input
+# requirements either way, output arrivals earlier or later
+TOLERANCE = {"setup": (-0.005, 0.005), "hold": (-0.005, 0.005), "output": (-0.005, 0.060)}
+
+
+def timing_figures(path):
+    """Return {(kind, port, clock): ns} of a file that handoff_compare.tcl wrote."""
+    figures = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 4 or fields[0] not in TOLERANCE:
+            raise Failure(f"{path}:{number}: cannot parse '{line}'")
+        figures[tuple(fields[:3])] = float(fields[3])
+    return figures
+
+
+def compare_timing(folder, mode, corner, failures):
+    """Hold the timing of sample ports through a model to their flat timing."""
+    base = os.path.join(folder, "compare", f"{mode}.{corner}")
+    flat = timing_figures(f"{base}.flat.txt")
+    model = timing_figures(f"{base}.model.txt")
+    what = f"model timing {mode} {corner}"
+    if set(flat) != set(model):
+        failures.append(f"{what}: {len(set(flat) ^ set(model))} figures only flat or only through the model, "
+                        f"such as {sorted(set(flat) ^ set(model))[:3]}")
+    worst = {}
+    for key in sorted(set(flat) & set(model)):
+        difference = model[key] - flat[key]
+        low, high = TOLERANCE[key[0]]
+        if abs(difference) > abs(worst.get(key[0], 0.0)):
+            worst[key[0]] = difference
+        if not low <= difference <= high:
+            failures.append(f"{what}: {key[0]} of {key[1]} on {key[2]} is {model[key]:.4f} ns through the model "
+                            f"and {flat[key]:.4f} ns flat")
+    kinds = {kind: sum(1 for key in flat if key[0] == kind) for kind in TOLERANCE}
+    print(f"Model timing {mode} {corner}: " + ", ".join(
+        f"{kinds[kind]} {kind} figures, model less flat at most {worst.get(kind, 0.0):+.4f} ns" for kind in TOLERANCE))
+    if not kinds["setup"] or not kinds["output"]:
+        failures.append(f"{what}: no setup or no output figure")
+
+
 def read_back(files):
     """Read every Liberty model and the LEF into OpenROAD, which must take them."""
     script = "".join(f"read_liberty {{{file}}}\n" for file in files if file.endswith(".lib"))
@@ -303,15 +347,43 @@ def check(folder):
                 if not slow > fast:
                     failures.append(f"Liberty {mode}: {clock} arrives no later at the slow corner ({slow}) "
                                     f"than at the fast one ({fast})")
+    for mode in MODES:
+        for corner in CORNERS:
+            compare_timing(folder, mode, corner, failures)
     read_back([path(f"{TOP}.lef")] + [path(f"{TOP}.{mode}.{corner}.lib") for mode in MODES for corner in CORNERS])
     print("OpenROAD read every Liberty model and the LEF")
     return failures
 
 
+def write_harness(netlist, path):
+    """Write a netlist that holds the block as one cell, port for port."""
+    match = re.search(rf"\bmodule\s+{TOP}\b.*?;(.*?)\bendmodule\b", read(netlist), re.S)
+    if not match:
+        raise Failure(f"netlist: no module {TOP}")
+    declarations = re.findall(r"^\s*((?:input|output|inout)\s+(?:\[\d+:\d+\])?\s*([^;]+);)",
+                              match.group(1), re.M)
+    names = [name.strip() for _, names in declarations for name in names.split(",")]
+    names = [name for name in names if name not in SUPPLIES]
+    if not names:
+        raise Failure("netlist: no ports parsed")
+    lines = [f"module {TOP}_harness ({', '.join(names)});"]
+    lines += [f"  {declaration}" for declaration, _ in declarations
+              if not any(supply in declaration.split() for supply in SUPPLIES)]
+    lines.append(f"  {TOP} block ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("folder", help="the hand-off folder, such as build/handoff")
+    parser.add_argument("--write-harness", metavar="FILE",
+                        help="only write a harness netlist around the block's model to FILE")
     args = parser.parse_args()
+    if args.write_harness:
+        write_harness(os.path.join(args.folder, f"{TOP}.v"), args.write_harness)
+        return
     try:
         failures = check(args.folder)
     except Failure as failure:

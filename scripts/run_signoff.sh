@@ -40,6 +40,13 @@ if [[ ! -f "$final_odb" ]]; then
   exit 1
 fi
 
+# Start the strict antenna check of the final GDS beside the rest
+# It takes about 45 minutes on this die and reads only the GDS.
+antenna_out=build/signoff/antenna_$final
+THREADS=4 bash scripts/check_antenna_strict.sh "${final_odb%.odb}.gds" ammer_xbar "$antenna_out" \
+  > build/signoff/antenna_$final.log 2>&1 &
+antenna_pid=$!
+
 # Run the sign-off command on every level, mode and corner
 # RECORD=1 writes the figures file runs/signoff.csv
 check signoff signoff run "$config" -D final="$final" -j "$jobs" --out "$out" ${RECORD:+--record}
@@ -51,6 +58,8 @@ check clock-trees python3 scripts/clock_tree_figures.py --odb "$final_odb" --job
   --spef slow="$out/parasitics/slow_1p08V_125C.spef" fast="$out/parasitics/fast_1p32V_m40C.spef"
 check rate-switch bash tests/run_rate_switch.sh
 check floorplan python3 scripts/check_floorplan.py --odb "$results/3_3_place_gp.odb" --config flow/config.mk
+check antenna-strict wait "$antenna_pid"
+tail -n 12 "build/signoff/antenna_$final.log"
 
 for name in "${failed[@]}"; do
   echo "run_signoff: failed $name"

@@ -90,6 +90,48 @@ if [[ $status -ne 0 ]]; then
   exit 1
 fi
 
+# Time sample ports flat and through each timing model
+# The flat sessions load the layout as the model sessions do; the model
+# sessions hold the block as one cell in a harness netlist. Each line of
+# compare/sessions.tsv is one session: kind, mode, corner, ports, clocks.
+mkdir -p "$out/compare"
+python3 scripts/check_handoff.py "$out" --write-harness "$out/compare/harness.v"
+declare -A mode_ports=(
+  [func3g]="phy0_rx_dword[*] phy4_rx_valid phy9_event[*] phy0_tx_dword[*] phy11_resp[*] apb_wdata[*] apb_rdata[*]"
+  [func1g5]="phy0_rx_dword[*] phy4_rx_valid phy9_event[*] phy0_tx_dword[*] phy11_resp[*] apb_wdata[*] apb_rdata[*]"
+  [shift]="scan_in scan_out phy0_rx_dword[*] phy0_tx_dword[*]"
+)
+declare -A mode_clocks=([func3g]="fab_a link_a pclk" [func1g5]="fab_b link_b pclk" [shift]="tck")
+for mode in "${modes[@]}"; do
+  for corner in "${corners[@]}"; do
+    for kind in flat model; do
+      printf '%s\t%s\t%s\t%s\t%s\n' "$kind" "$mode" "$corner" "${mode_ports[$mode]}" "${mode_clocks[$mode]}"
+    done
+  done
+done > "$out/compare/sessions.tsv"
+compare_session() {
+  local kind mode corner ports clocks
+  IFS=$'\t' read -r kind mode corner ports clocks <<< "$1"
+  local file="$out/compare/$mode.$corner.$kind.txt"
+  local model=""
+  [[ "$kind" == model ]] && model="$out/ammer_xbar.$mode.$corner.lib"
+  if MODE=$mode CORNER=$corner LOAD=0.0234 ODB="$results/6_final.odb" SPEF="$out/ammer_xbar.$corner.spef" \
+       LEF="$out/ammer_xbar.lef" MODEL="$model" HARNESS="$out/compare/harness.v" OUT="$file" \
+       PORTS="$ports" CLOCKS="$clocks" \
+       openroad -exit -no_init -threads 2 flow/handoff_compare.tcl > "$file.log" 2>&1 \
+     && grep -q "^handoff_compare.tcl: [0-9]* figures" "$file.log"; then
+    echo "write_handoff: $kind timing of $mode $corner written"
+  else
+    echo "write_handoff: $kind timing of $mode $corner FAILED, see $file.log"
+    return 1
+  fi
+}
+export -f compare_session
+if ! tr '\n' '\0' < "$out/compare/sessions.tsv" | xargs -0 -P "$jobs" -n 1 bash -c 'compare_session "$1"' _; then
+  echo "write_handoff: a timing session failed"
+  exit 1
+fi
+
 # Write the manifest
 {
   echo "AMMER-XBAR hand-off views"
@@ -98,6 +140,11 @@ fi
   echo "Written by scripts/write_handoff.sh from the layout of flow variant"
   echo "$final, commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- rtl flow constraints scripts || echo ' with local changes')."
   echo "The SPEF files are the sign-off run's extraction ($signoff_out)."
+  echo "The timing models carry the tree's insertion as clock tree path arcs,"
+  echo "which count on a propagated clock, and nominal delays: the 5% OCV"
+  echo "derate of the block's constraints is not in them, so derate the cell"
+  echo "where a model is used. compare/ holds the sample ports' timing, flat"
+  echo "and through each model."
   echo
   echo "::"
   echo
