@@ -1,22 +1,4 @@
 # Hand-off views of the final layout
-#
-# One OpenROAD session writes one kind of view, chosen by VIEW:
-#   physical  the LEF abstract and the netlists, with and without supplies
-#   sdc       the constraints of one mode (MODE), written flat
-#   timing    the Liberty timing model of one mode (MODE) at one corner
-#             (CORNER), with that corner's extracted parasitics (SPEF)
-# ODB names the final database and OUT the file to write; the physical
-# view writes OUT.lef, OUT.v and OUT.pg.v.
-#
-# A timing model is written in a session that has loaded only its own
-# corner: with two corners loaded, a model can take the other corner's
-# clock arrivals. Its constraints leave out set_driving_cell, because the
-# model would count the driving cell of the clock port into every arc, and
-# the chip's own driver is added again wherever the model is used. The
-# forwarded clock link_clk_out is defined on the port itself, which the
-# model would turn into an arc from the port to itself; without that
-# definition the model carries the link clock to the port as a
-# clock-to-output arc.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -24,11 +6,12 @@ set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 set view $::env(VIEW)
 set out $::env(OUT)
 
-# Liberty of each corner, standard cells and SRAMs
+# Name the Liberty and supply of each corner
 array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 array set supply {slow 1.08 typ 1.20 fast 1.32}
 
+# Read the constraints of one mode
 proc read_constraints {mode} {
   global root
   set ::env(SIGNOFF_MODE) $mode
@@ -37,10 +20,9 @@ proc read_constraints {mode} {
   source $root/constraints/scan.sdc
 }
 
-# Make the supply ports of a timing model supply pins
-# write_timing_model gives VDD and VSS as plain input pins. They become
-# pg_pin groups on a voltage map at the corner's supply voltage, as in the
-# kit's own libraries.
+# Turn a model's supply ports into supply pins
+# write_timing_model gives VDD and VSS as plain input pins; they become
+# pg_pin groups on a voltage map, as in the kit's libraries.
 proc supply_pins {file voltage} {
   set handle [open $file]
   set text [read $handle]
@@ -77,6 +59,10 @@ switch $view {
     write_sdc -no_timestamp -digits 4 $out
   }
   timing {
+    # Load one corner only, since a second corner's clock arrivals can reach
+    # the model. Leave out set_driving_cell, which the model would count
+    # into every arc, and the generated clock on link_clk_out, which would
+    # give that port arcs related to itself instead of to the link clock.
     set corner $::env(CORNER)
     set mode $::env(MODE)
     define_corners $corner

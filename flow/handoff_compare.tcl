@@ -1,17 +1,4 @@
-# Timing of sample ports, flat and through a timing model
-#
-# Loads the final layout at one corner (CORNER) in one mode (MODE) as the
-# model sessions of handoff.tcl do, or, with MODEL set, that mode's and
-# corner's timing model in the harness netlist HARNESS. Writes to OUT, for
-# the ports that the glob patterns in PORTS name and each clock in CLOCKS:
-#   setup PORT CLOCK NS   the worst input setup requirement against CLOCK
-#   hold PORT CLOCK NS    the worst input hold requirement against CLOCK
-#   output PORT CLOCK NS  the latest arrival at the output, from the clock
-#                         port's edge, with a load of LOAD pF
-# Each input gets a zero input delay on the clock, so that its setup
-# requirement is the period less the slack and its hold requirement the
-# hold slack's negative. Times are in ns, without clock uncertainty.
-# scripts/check_handoff.py compares the two sets of figures.
+# Sample port timing, flat and through a timing model
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -22,10 +9,9 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set load $::env(LOAD)
 
+# Load the model in a harness, or the flat layout
+# OpenROAD links a netlist against LEF, so the hand-off LEF joins the model.
 if {[info exists ::env(MODEL)] && $::env(MODEL) ne ""} {
-  # The model in a harness: the block as one Liberty cell, with clocks of
-  # the mode's periods on the harness ports. OpenROAD links a
-  # netlist against LEF, so the hand-off LEF joins the model.
   read_lef $platform/lef/sg13g2_tech.lef
   read_lef $::env(LEF)
   read_liberty $::env(MODEL)
@@ -35,11 +21,10 @@ if {[info exists ::env(MODEL)] && $::env(MODEL) ne ""} {
   foreach clock_name $::env(CLOCKS) {
     create_clock -name $clock_name -period $periods($clock_name) [get_ports $clock_name]
   }
-  # The model gives the tree's insertion as clock tree path arcs, which
-  # count only on a propagated clock
+  # Propagate the clocks, since the model gives the tree's insertion as
+  # clock tree path arcs, which count only then
   set_propagated_clock [all_clocks]
 } else {
-  # The flat layout at one corner
   read_liberty $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
   read_db $::env(ODB)
@@ -60,12 +45,15 @@ if {[info exists ::env(MODEL)] && $::env(MODEL) ne ""} {
   foreach clock [all_clocks] {
     set_clock_uncertainty 0 $clock
   }
-  # write_timing_model writes delays without the constraints' OCV derates,
-  # so the flat figures leave them out too
+  # Drop the OCV derates, which write_timing_model leaves out of the models
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
 }
 
+# Time each sample port against each clock
+# Port delays are zero, so an input's setup requirement is the period less
+# its slack and its hold requirement the negative of its hold slack; an
+# output's figure is its latest arrival at a load of LOAD pF.
 set handle [open $::env(OUT) w]
 set count 0
 foreach pattern $::env(PORTS) {
@@ -80,8 +68,7 @@ foreach pattern $::env(PORTS) {
         if {[catch {set_input_delay 0 -clock $clock $port}]} {
           continue
         }
-        # Each search frees the path ends of the one before, so each is read
-        # before the next
+        # Read each search before the next, which frees its path ends
         set setup [find_timing_paths -from $port -path_delay max -group_path_count 1]
         if {$setup ne "" && [get_name [$setup target_clk]] eq $clock_name} {
           puts $handle [format "setup %s %s %.5f" $name $clock_name [expr {$clock_period - 1e9 * [$setup slack]}]]

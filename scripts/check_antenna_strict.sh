@@ -1,14 +1,5 @@
 #!/usr/bin/env bash
-# Antenna check of a GDS with the kit's deck made stricter
-#
-#   check_antenna_strict.sh GDS TOPCELL OUTDIR
-#
-# The kit's antenna deck credits a gate with the diffusion of a driver that
-# only a higher metal joins, so nets that cross an SRAM's edge can break the
-# rule at a lower metal and still pass. This copy of the deck, made at run
-# time from the installed kit, gives every net without a diode of its own
-# the limit for a gate without a diode. Any marker fails the check, as does
-# a kit deck that the edits no longer match, or a missing or unread report.
+# Strict antenna check of a GDS
 set -uo pipefail
 
 if [[ $# -ne 3 ]]; then
@@ -32,9 +23,11 @@ mkdir -p "$out"
 out=$(realpath "$out")
 rm -f "$out/antenna.lyrdb" "$out/strict.drc"
 
-# Make the strict deck: no net counts as having a diode, a net whose own
-# diode is larger than 0.16 um2 gets a ratio of 0, and the deck's helper
-# scripts are found in the kit
+# Make the strict deck
+# The kit's deck credits a gate with a driver's diffusion that only a
+# higher metal joins, which lets nets across an SRAM's edge pass. Here no
+# net counts as having a diode, and only a net's own diode (over 0.16 um2)
+# exempts it. The edits must change exactly four lines of the kit's deck.
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
     -e "s|^ *script_dir = .*|script_dir = '$deck_dir'|" "$deck_dir/antenna.drc" > "$out/strict.drc"
 changed=$(diff "$deck_dir/antenna.drc" "$out/strict.drc" | grep -c '^>')
@@ -42,6 +35,7 @@ if [[ "$changed" -ne 4 ]]; then
   fail "the edits changed $changed lines of the kit's deck instead of 4; the deck is not the one they were written for"
 fi
 
+# Run the deck and count the markers
 echo "check_antenna_strict: $gds ($top) with $threads threads"
 start=$SECONDS
 klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" -rd report="$out/antenna.lyrdb" \

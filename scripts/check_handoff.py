@@ -1,25 +1,5 @@
 #!/usr/bin/env python3
-"""Check the hand-off views of AMMER-XBAR against each other.
-
-Reads the folder that scripts/write_handoff.sh writes and fails unless:
-- every view is there and not empty;
-- the LEF abstract's signal pins, the netlist's ports, each SPEF's ports
-  and each Liberty model's pins are the same set of bits, with the same
-  directions, and the supply pins of the LEF are the supply ports of the
-  netlist with supplies;
-- the GDS has one top cell, ammer_xbar, whose outline is the LEF's size;
-- each Liberty model names its mode and corner, has the corner's voltage
-  and temperature, marks the mode's clocks as clocks with a clock tree
-  arrival, has setup and hold arcs, and no arc related to its own pin;
-- the slow model's clock tree arrivals lie above the fast model's;
-- each mode's constraints create that mode's clocks and no other;
-- OpenROAD reads every Liberty model and the LEF without an error;
-- sample ports, timed through each model in a harness, have the setup and
-  hold requirements of flat timing within 5 ps and output arrivals from 5
-  ps earlier to 60 ps later (the model lumps the output net).
-
-A file that can't be read or parsed fails the check.
-"""
+"""Hand-off view check"""
 
 import argparse
 import os

@@ -1,15 +1,5 @@
 #!/usr/bin/env bash
-# Hand-off views of the final layout for chip integration
-#
-# Writes build/handoff/: the GDS, the LEF abstract, the netlist with and
-# without supplies, the SPEF of each corner, the constraints of each mode
-# and a Liberty timing model for each mode and corner, with a manifest, and
-# then checks them with scripts/check_handoff.py.
-#
-# The SPEF files are the sign-off run's own extraction of the same layout,
-# so the timing models rest on the parasitics that were signed off. They are
-# taken only if the sign-off run read this very database: run 'make
-# signoff' first.
+# Hand-off views of the final layout
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -31,6 +21,8 @@ declare -A spef=(
 modes=(func3g func1g5 shift)
 
 # Check the inputs
+# The SPEF files are the sign-off run's extraction, so they are taken only
+# when that run read this very database.
 for file in "$results/6_final.odb" "$results/6_final.gds" "$signoff_out/layout/final.odb"; do
   if [[ ! -f "$file" ]]; then
     echo "write_handoff: $file is missing; run 'make signoff' first"
@@ -59,7 +51,6 @@ for corner in "${corners[@]}"; do
 done
 
 # Write the OpenROAD views, several sessions at a time
-# Each line is one session: the view, the mode, the corner and the output.
 sessions=("physical - - $out/ammer_xbar")
 for mode in "${modes[@]}"; do
   sessions+=("sdc $mode - $out/ammer_xbar.$mode.sdc")
@@ -91,9 +82,6 @@ if [[ $status -ne 0 ]]; then
 fi
 
 # Time sample ports flat and through each timing model
-# The flat sessions load the layout as the model sessions do; the model
-# sessions hold the block as one cell in a harness netlist. Each line of
-# compare/sessions.tsv is one session: kind, mode, corner, ports, clocks.
 mkdir -p "$out/compare"
 python3 scripts/check_handoff.py "$out" --write-harness "$out/compare/harness.v"
 declare -A mode_ports=(
@@ -151,4 +139,5 @@ fi
   (cd "$out" && sha256sum ammer_xbar.* | sed 's/^/   /')
 } > "$out/MANIFEST.rst"
 
+# Check the views against each other
 python3 scripts/check_handoff.py "$out"

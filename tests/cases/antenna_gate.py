@@ -1,9 +1,8 @@
-"""Write a GDS with one gate on a large Metal1 plate and no diode.
+"""Antenna case: a gate under a Metal1 plate"""
 
-The strict antenna check must fail on it: the plate's area is about 50,000
-times the gate's, against a limit of a few hundred. Run with the Python
-that has the klayout module: antenna_gate.py OUT.gds
-"""
+# The strict antenna check must fail on this layout, whose plate is about
+# 50,000 times the gate's area, with no diode. Run it with the Python that
+# has the klayout module: antenna_gate.py OUT.gds
 
 import sys
 
