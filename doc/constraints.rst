@@ -304,9 +304,9 @@ VSS     core left + 12.6 + 50.4 n      core bottom + 113.4 + 151.2 m
 
 The x positions are the centres of the TopMetal1 stripes that
 ``flow/pdn.tcl`` draws (pitch 50.4 um, 3.2 um wide, VSS first at 12.6 um).
-The configuration lists the points for the current core of
-2290.08 x 1761.48 um (45 VDD stripes on 12 straps and 46 VSS stripes on 11
-straps, 1,046 points). When the outline changes, you rewrite the list with
+The configuration lists the points for the frozen core of
+2314.56 x 1780.38 um (46 stripes of each net on 12 straps of each, 552
+points a net). When the outline changes, you rewrite the list with
 ``python3 scripts/feed_points.py --odb DATABASE --config
 signoff/ammer_xbar.toml``, which reads the stripes from the database and
 applies the rule above. A stale list stops the drop check on a point that

@@ -5,8 +5,9 @@ The plan was reviewed against the statement of work before any design work,
 by reviewers who had no part in it and who worked concrete cases through it.
 A second review of the plan later added the cases S1 to S6. Every case below
 held for the plan as it then stood, and the plan and the specification have
-been fixed for each. The last column names the test or run that covers it,
-and `Status`_ says which of those have run.
+been fixed for each. The last column names the test or run that covers it.
+The README's table of targets and ``signoff/pending`` say which of those
+have run and passed.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +193,7 @@ and `Status`_ says which of those have run.
      - medium
      - Shift mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, so
        functional paths on ``tck`` are timed for setup and hold.
-     - Sign-off timing in shift mode at both corners.
+     - Sign-off timing in shift mode at every corner.
 
 Later changes
 -------------
@@ -225,9 +226,3 @@ run, and were read against the same cases.
      - Metal5 carries supply only over the macros and in the ring, and the
        rails reach TopMetal1 directly.
      - Run record ``pdn_1``. Sign-off grid and IR drop checks.
-
-Status
-------
-
-The status of each covering test or run is kept in the README's table of
-targets and in ``signoff/pending``.

@@ -377,8 +377,8 @@ Clock trees
 
 Each switch sits beside its pin pair, so both sources share everything
 after the switch and one insertion limit serves both modes. The fabric and
-link trees run from a trunk on Metal4 and Metal5 to leaf clusters of at most
-eight sinks, the Liberty fanout limit. The insertion delay from the block's
+link trees run from a trunk to leaf clusters of at most eight sinks, the
+Liberty fanout limit, and their nets are routed like any other signal. The insertion delay from the block's
 clock port through the switch is at most 2.7 ns and the skew at most 0.6 ns,
 in both modes. A rough budget to the farthest link sink is 0.5 ns to and
 through the switches, 0.7 ns for about 2.8 mm of trunk, 1.0 ns for four leaf

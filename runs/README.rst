@@ -1,7 +1,8 @@
 Implementation runs
 ===================
 
-Each run that decided something has a record beside this table. Slack is at
+Each flow and sign-off run that decided something has a record beside this
+table; the records of the other checks are listed below it. Slack is at
 the slow and fast corners together, in the flow's mode, and the area is the
 design area with the macros. The trial global routes were run on the
 detailed placement without a clock tree.
@@ -16,6 +17,7 @@ Run                          Stage reached      WNS (ns) TNS (ns) Hold (ns) Over
 `place_2 <place_2.rst>`_     global placement   -5.68    -34,772  -0.38               not run 2,012,441
 `cts_1 <cts_1.rst>`_         clock tree, repair -0.66    -57.5    +0.100              not run
 `cts_2 <cts_2.rst>`_         clock tree, repair -0.60    -65.9    +0.100              not run 2,393,231
+`grt_1 <grt_1.rst>`_         global route                                   2 edges   not run
 `grt_2 <grt_2.rst>`_         trial global route                             100 edges not run
 `grt_3 <grt_3.rst>`_         global route                                   0 edges   not run
 `place_3 <place_3.rst>`_     detailed placement -1.632   -28.68                       not run
@@ -61,3 +63,18 @@ two rounds of antenna diodes; no DRC deck ran on this layout.
 (l) Sign-off's slack and electrical checks only, every mode and corner;
 the router's count after its antenna rounds. From ``eco_3`` on, every row
 gives sign-off's figures.
+
+Records of the other checks:
+
+============================================ ==========================================================
+Record                                       Subject
+============================================ ==========================================================
+`checks_1 <checks_1.rst>`_                   The placement and floorplan checks seen to fail
+`rtl_timing_1 <rtl_timing_1.rst>`_,          Placed timing of the RTL against the -0.35 ns goal
+`rtl_timing_2 <rtl_timing_2.rst>`_
+`function_1 <function_1.rst>`_ to            Bench, mutants and coverage
+`function_4 <function_4.rst>`_
+`tree_1 <tree_1.rst>`_                       Where the routed fabric tree's insertion goes
+`handoff_1 <handoff_1.rst>`_                 Hand-off views and their timing models against flat timing
+`antenna_1 <antenna_1.rst>`_                 Antenna check with the kit's deck made stricter
+============================================ ==========================================================

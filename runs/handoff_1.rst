@@ -71,9 +71,10 @@ Results
    Liberty shift: tck clock tree arrival 3.520 ns slow, 1.755 ns fast
    OpenROAD read every Liberty model and the LEF
 
-The clock tree arrivals of the models are the latest register clock pins,
-which agree with the routed tree figures of ``signoff_5`` (fabric registers
-up to 3.57 ns late at the slow corner).
+The clock tree arrivals of the models are the latest register clock pins.
+At the slow corner the fabric's 3.501 ns lies near the latest late arrival
+of a fabric register, 3.569 ns (``tree_1``); the tree figures of
+``signoff_5`` take the midpoint of early and late and read 3.397 ns.
 
 The check fails on a bad input
 ------------------------------

@@ -101,8 +101,9 @@ Result
 Sign-off on this layout (``signoff_2``) passes hold in every mode and
 corner, the clock tree checks and the kit's main DRC rules, and reads
 setup at -1.197 ns on 665 endpoints, against the flow's -0.068 ns on 2.
-The gap comes from the platform's Metal5 capacitance, which is 2.4 times
-too low (``signoff_2``, Timing).
+The gap comes from the platform's Metal5 capacitance, 0.086 fF/um against
+the 0.208 fF/um fitted to the extraction (``grt_4``), which puts the
+design's wires 26% light on average (``signoff_2``, Timing).
 
 ============================== ============= =============
 Figure (sign-off)              ``route_2``   ``route_3``

@@ -58,9 +58,10 @@ mutants (the five survivors of ``function_4``), constrained, sdc and rtl.
 The project's own scripts
 -------------------------
 
-``run_signoff: 5 passed, 1 failed``: scan shift of the final netlist, the
-four-state simulation, the rate switch simulation (four seeds) and the
-floorplan check passed; the tree figures failed with eight misses::
+``run_signoff: 5 passed, 1 failed``: the sign-off command and four of the
+five project scripts passed (scan shift of the final netlist, the
+four-state simulation, the rate switch simulation with four seeds and the
+floorplan check), and the tree figures failed with eight misses::
 
    func3g   slow   fabric   2.493   3.397   2.714   0.905     0.609
    func3g   slow   link     2.353   2.824   2.541   0.471     0.283

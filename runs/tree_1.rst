@@ -28,7 +28,8 @@ are the script's. The 5th, 50th and 95th percentiles are 2.593, 2.696 and
 2.894 ns; 3,489 registers lie above 2.7 ns and 214 above 3.0 ns.
 
 Two things follow. The insertion limit is missed by the bulk of the tree,
-not by a few late branches: half the registers are later than 2.7 ns, so
+not by a few late branches: nearly half the registers are later than 2.7
+ns, so
 meeting it needs about 0.4 ns taken out of every path, and 0.7 ns out of
 the latest. The skew limit is missed by tails: the middle 90% spread over
 0.30 ns, and the 0.905 ns comes from three groups that lie above 3.0 ns,

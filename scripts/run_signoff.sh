@@ -7,7 +7,7 @@ config=${CONFIG:-signoff/ammer_xbar.toml}
 jobs=${JOBS:-8}
 # The placed design is the base variant's. The final layout is the second
 # round of the timing ECO on the routed design (variant eco2,
-# runs/eco_6.rst); FINAL=eco judges the first round and FINAL=base the
+# runs/eco_7.rst); FINAL=eco judges the first round and FINAL=base the
 # routed design before the ECO.
 results=${FLOW_RESULTS:-build/flow/results/ihp-sg13g2/ammer_xbar/base}
 final=${FINAL:-eco2}

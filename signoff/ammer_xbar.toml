@@ -7,7 +7,7 @@ patience = 4
 [files]
 synth = "build/flow/results/ihp-sg13g2/ammer_xbar/base/1_2_yosys.v"
 # The final layout is the second round of the timing ECO on the routed
-# design (variant eco2, flow/eco.tcl, runs/eco_6.rst); -D final=eco reads
+# design (variant eco2, flow/eco.tcl, runs/eco_7.rst); -D final=eco reads
 # the first round and -D final=base the routed design before the ECO
 odb = "build/flow/results/ihp-sg13g2/ammer_xbar/$final/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/ammer_xbar/$final/6_final.gds"
@@ -101,8 +101,8 @@ reason = "Registers are 32-bit words at word-aligned addresses, and the interfac
 # Kit decks
 # The kit's main rules run on every layout. Its extra rule sets are left
 # out, as a release leaves them out above 10,000 cells: on this 4.3 mm2 die
-# three of the six sets had not ended after two hours on the first layout,
-# while the other three found nothing (runs/signoff_1.rst).
+# three of the six sets were still running after 100 minutes on the first
+# layout, while the other three found nothing (runs/signoff_1.rst).
 [decks]
 extra_rules = false
 
