@@ -73,7 +73,7 @@ Record                                       Subject
 `rtl_timing_1 <rtl_timing_1.rst>`_,          Placed timing of the RTL against the -0.35 ns goal
 `rtl_timing_2 <rtl_timing_2.rst>`_
 `function_1 <function_1.rst>`_ to            Bench, mutants and coverage
-`function_4 <function_4.rst>`_
+`function_5 <function_5.rst>`_
 `tree_1 <tree_1.rst>`_                       Where the routed fabric tree's insertion goes
 `handoff_1 <handoff_1.rst>`_                 Hand-off views and their timing models against flat timing
 `antenna_1 <antenna_1.rst>`_                 Antenna check with the kit's deck made stricter
