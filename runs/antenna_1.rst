@@ -15,18 +15,17 @@ now runs it on the final GDS beside the sign-off command
 Final layout
 ------------
 
-On the GDS of the final layout (variant ``eco2``, the layout of
-``signoff_5``), with four threads, before the check was written as a
-script and with the same deck edits::
+``scripts/check_antenna_strict.sh`` on the GDS of the final layout
+(variant ``eco2``, the layout of ``signoff_5``), with four threads::
 
-   Elapsed (wall clock) time (h:mm:ss or m:ss): 44:44.51
-   Maximum resident set size (kbytes): 5840456
+   check_antenna_strict: klayout ended with 0 after 2787 s
    check_antenna_strict: 31 rules, 0 markers
+   check_antenna_strict: pass
 
 The 31 rules are Ant.a, Ant.c, Ant.b and Ant.e on each metal from Metal1
-to TopMetal2, Ant.d and Ant.f on each via, Ant.g and Ant.h. The report's
-count was read by the script's own parser. The same deck found no marker
-on the fourth route before the ECO.
+to TopMetal2, Ant.d and Ant.f on each via, Ant.g and Ant.h. A run by hand
+with the same deck edits, before the script existed, had found the same,
+as had one on the fourth route before the ECO.
 
 The check fails on a bad input
 ------------------------------
