@@ -41,6 +41,7 @@ Run                          Stage reached      WNS (ns) TNS (ns) Hold (ns) Over
 `eco_6 <eco_6.rst>`_         ECO round 2        -0.090   -0.311   +0.021              0 (l)   
 `eco_7 <eco_7.rst>`_         ECO round 2, final +0.114   0        +0.022              0 (g)   
 `signoff_5 <signoff_5.rst>`_ sign-off, PASS     +0.114   0        +0.022              0 (g)   
+`signoff_6 <signoff_6.rst>`_ sign-off, PASS     +0.114   0        +0.022              0 (g)   
 ============================ ================== ======== ======== ========= ========= ======= ==========
 
 (a) Both the trial of commit fbfd86e and the frozen RTL, still in the
