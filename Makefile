@@ -6,7 +6,7 @@ CONFIG := signoff/ammer_xbar.toml
 JOBS ?= 8
 
 .PHONY: all ci check-function check-early fourstate model signoff handoff handoff-views check-handoff \
-  check-antenna test-antenna-check clean \
+  check-antenna test-antenna-check check-drc-extra clean \
   murphi-cases rate-switch scan-shift
 
 all: handoff
@@ -53,6 +53,12 @@ handoff-views:
 
 check-handoff:
 	python3 scripts/check_handoff.py build/handoff
+
+# Run the kit's DRC with its extra rule sets on the final GDS
+# A release leaves the extra sets out at this size, and two of them take
+# hours, so this runs outside make signoff.
+check-drc-extra:
+	signoff run signoff/ammer_xbar_drc_extra.toml --only drc -j $(JOBS) --out build/signoff/drc_extra
 
 # Antenna check of the final GDS with the kit's deck made stricter (also a
 # part of make signoff), and the same check on a gate with no diode, on

@@ -54,7 +54,8 @@ RC for setup.
 (e) The flow's slack after repair at global routing, with the slow
 corner's capacitance scaled by 1.12; the area leaves out fill cells.
 (f) 665 endpoints miss in func3g at the slow corner, by 164.5 ns in all.
-(g) The kit's main rules; the extra rule sets and density were not run.
+(g) The kit's main rules. The extra rule sets found nothing on the final
+layout (``drc_1``); density was not run.
 (h) From the tree stage of ``route_3``, with the layer capacitances fitted
 to the extraction; not routed. (i) Before hold repair, which this stage
 leaves to the ECO.
@@ -78,4 +79,5 @@ Record                                       Subject
 `tree_1 <tree_1.rst>`_                       Where the routed fabric tree's insertion goes
 `handoff_1 <handoff_1.rst>`_                 Hand-off views and their timing models against flat timing
 `antenna_1 <antenna_1.rst>`_                 Antenna check with the kit's deck made stricter
+`drc_1 <drc_1.rst>`_                         Kit DRC with the extra rule sets on the final GDS
 ============================================ ==========================================================

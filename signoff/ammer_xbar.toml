@@ -100,9 +100,9 @@ reason = "Registers are 32-bit words at word-aligned addresses, and the interfac
 
 # Kit decks
 # The kit's main rules run on every layout. Its extra rule sets are left
-# out, as a release leaves them out above 10,000 cells: on this 4.3 mm2 die
-# three of the six sets were still running after 100 minutes on the first
-# layout, while the other three found nothing (runs/signoff_1.rst).
+# out, as a release leaves them out above 10,000 cells. On this 4.3 mm2 die
+# they take four and a half hours; signoff/ammer_xbar_drc_extra.toml runs
+# them alone (runs/drc_1.rst).
 [decks]
 extra_rules = false
 

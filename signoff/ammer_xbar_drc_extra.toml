@@ -2,8 +2,7 @@
 # The main configuration leaves the extra sets out, as a release does above
 # 10,000 cells, since they take hours on this die. This one holds only what
 # the kit's DRC reads, with the extra sets in, on the same files and
-# limits. Run it alone, in the background:
-#   signoff run signoff/ammer_xbar_drc_extra.toml --only drc -j 6 --out build/signoff/drc_extra
+# limits. Run it alone, in the background, with make check-drc-extra.
 include = "signoff/ammer_xbar.limits.toml"
 design = "design.json"
 patience = 8
