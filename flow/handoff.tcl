@@ -42,6 +42,37 @@ proc supply_pins {file voltage} {
   close $handle
 }
 
+# Take the hand-off load back out of a model's output pins
+# The SPEF of a model session carries the load at every output port, and
+# write_timing_model gives each port the capacitance it sees; a parent
+# would count its own load twice.
+proc output_capacitance {file load} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set pattern {pin\("[^"]+"\) \{\s*direction : output;\s*capacitance : ([0-9.]+)}
+  set edited ""
+  set start 0
+  set count 0
+  while {[regexp -start $start -indices $pattern $text match value]} {
+    set capacitance [expr {[string range $text {*}$value] - $load}]
+    if {$capacitance < 0} {
+      error "handoff.tcl: an output pin of $file has less than $load pF"
+    }
+    append edited [string range $text $start [expr {[lindex $value 0] - 1}]]
+    append edited [format %.4f $capacitance]
+    set start [expr {[lindex $value 1] + 1}]
+    incr count
+  }
+  append edited [string range $text $start end]
+  if {$count != [llength [all_outputs]]} {
+    error "handoff.tcl: $count output pins in $file, [llength [all_outputs]] in the design"
+  }
+  set handle [open $file w]
+  puts -nonewline $handle $edited
+  close $handle
+}
+
 switch $view {
   physical {
     read_db $::env(ODB)
@@ -63,6 +94,9 @@ switch $view {
     # the model. Leave out set_driving_cell, which the model would count
     # into every arc, and the generated clock on link_clk_out, which would
     # give that port arcs related to itself instead of to the link clock.
+    # The SPEF must carry the hand-off load at every output port, because
+    # write_timing_model sets set_load aside and its output tables follow
+    # only the driver cell, not the wire between it and the port.
     set corner $::env(CORNER)
     set mode $::env(MODE)
     define_corners $corner
@@ -81,6 +115,7 @@ switch $view {
     read_spef -corner $corner $::env(SPEF)
     set_propagated_clock [all_clocks]
     write_timing_model -library_name ammer_xbar_${mode}_$corner -cell_name ammer_xbar $out
+    output_capacitance $out $::env(LOAD)
     supply_pins $out $supply($corner)
   }
   default {

@@ -50,6 +50,12 @@ if {[info exists ::env(MODEL)] && $::env(MODEL) ne ""} {
   set_timing_derate -late 1.0
 }
 
+# Load every output before the first search
+# In the flat session a set_load on an output port after timing has been
+# updated leaves the driver's delay as it was, and the figures would keep
+# the constraints' 15 fF.
+set_load $load [all_outputs]
+
 # Time each sample port against each clock
 # Port delays are zero, so an input's setup requirement is the period less
 # its slack and its hold requirement the negative of its hold slack; an
@@ -81,7 +87,6 @@ foreach pattern $::env(PORTS) {
         }
       } else {
         set_output_delay 0 -clock $clock $port
-        set_load $load $port
         set path [find_timing_paths -to $port -path_delay max -group_path_count 1]
         if {$path ne "" && [get_name [get_property $path startpoint_clock]] eq $clock_name} {
           puts $handle [format "output %s %s %.5f" $name $clock_name [expr {1e9 * [$path data_arrival_time]}]]

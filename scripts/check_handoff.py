@@ -174,9 +174,8 @@ def gds_top(path):
     return lines[0].split(), [float(x) for x in lines[1].split()]
 
 
-# How far timing through a model may lie from flat timing, in ns: input
-# requirements either way, output arrivals earlier or later
-TOLERANCE = {"setup": (-0.005, 0.005), "hold": (-0.005, 0.005), "output": (-0.005, 0.060)}
+# How far timing through a model may lie from flat timing, in ns
+TOLERANCE = {"setup": (-0.005, 0.005), "hold": (-0.005, 0.005), "output": (-0.005, 0.005)}
 
 
 def timing_figures(path):

@@ -50,6 +50,38 @@ for corner in "${corners[@]}"; do
   cp "$signoff_out/parasitics/${spef[$corner]}" "$out/ammer_xbar.$corner.spef"
 done
 
+# Load every output port in a copy of the parasitics
+# The models are written from these copies, because write_timing_model
+# sets the ports' set_load aside and would leave out the port nets' wire
+# delay at the load. The timing of sample ports below uses the same load.
+load=0.0234
+mkdir -p "$out/loaded"
+for corner in "${corners[@]}"; do
+  awk -v load=$load '
+    /^\*C_UNIT/ { cap = load / ($2 * ($3 == "FF" ? 0.001 : 1.0)) }
+    /^\*D_NET/ { count = 0; ports = 0; inside = 1 }
+    inside {
+      block[++count] = $0
+      if ($1 == "*P" && $3 == "O") port[++ports] = $2
+      if ($1 != "*END") next
+      for (i = 1; i <= count; i++) {
+        line = block[i]
+        if (i == 1 && ports) {
+          split(line, field, " ")
+          line = sprintf("%s %s %.6g", field[1], field[2], field[3] + ports * cap)
+        }
+        print line
+        if (line == "*CAP")
+          for (j = 1; j <= ports; j++) printf "0 %s %.6g\n", port[j], cap
+      }
+      inside = 0
+      next
+    }
+    { print }
+  ' "$out/ammer_xbar.$corner.spef" > "$out/loaded/ammer_xbar.$corner.spef"
+  echo "write_handoff: $corner parasitics loaded with $load pF on every output"
+done
+
 # Write the OpenROAD views, several sessions at a time
 sessions=("physical - - $out/ammer_xbar")
 for mode in "${modes[@]}"; do
@@ -62,8 +94,8 @@ run_session() {
   local view=$1 mode=$2 corner=$3 file=$4
   local log="$out/logs/$(basename "$file").log"
   local spef_file=""
-  [[ "$corner" != "-" ]] && spef_file="$out/ammer_xbar.$corner.spef"
-  if VIEW=$view MODE=$mode CORNER=$corner ODB="$results/6_final.odb" SPEF="$spef_file" OUT="$file" \
+  [[ "$corner" != "-" ]] && spef_file="$out/loaded/ammer_xbar.$corner.spef"
+  if VIEW=$view MODE=$mode CORNER=$corner ODB="$results/6_final.odb" SPEF="$spef_file" LOAD=$load OUT="$file" \
        openroad -exit -no_init -threads 2 flow/handoff.tcl > "$log" 2>&1 \
      && grep -q "^handoff.tcl: wrote" "$log"; then
     echo "write_handoff: $view $mode $corner written"
@@ -73,9 +105,10 @@ run_session() {
   fi
 }
 export -f run_session
-export results out
+export results out load
 status=0
 printf '%s\n' "${sessions[@]}" | xargs -P "$jobs" -L 1 bash -c 'run_session "$@"' _ || status=1
+rm -rf "$out/loaded"
 if [[ $status -ne 0 ]]; then
   echo "write_handoff: a session failed"
   exit 1
@@ -103,7 +136,7 @@ compare_session() {
   local file="$out/compare/$mode.$corner.$kind.txt"
   local model=""
   [[ "$kind" == model ]] && model="$out/ammer_xbar.$mode.$corner.lib"
-  if MODE=$mode CORNER=$corner LOAD=0.0234 ODB="$results/6_final.odb" SPEF="$out/ammer_xbar.$corner.spef" \
+  if MODE=$mode CORNER=$corner LOAD=$load ODB="$results/6_final.odb" SPEF="$out/ammer_xbar.$corner.spef" \
        LEF="$out/ammer_xbar.lef" MODEL="$model" HARNESS="$out/compare/harness.v" OUT="$file" \
        PORTS="$ports" CLOCKS="$clocks" \
        openroad -exit -no_init -threads 2 flow/handoff_compare.tcl > "$file.log" 2>&1 \
@@ -131,8 +164,12 @@ fi
   echo "The timing models carry the tree's insertion as clock tree path arcs,"
   echo "which count on a propagated clock, and nominal delays: the 5% OCV"
   echo "derate of the block's constraints is not in them, so derate the cell"
-  echo "where a model is used. compare/ holds the sample ports' timing, flat"
-  echo "and through each model."
+  echo "where a model is used. The output arcs are written with $load pF on"
+  echo "every output port and hold the port nets' wire delay at that load. At"
+  echo "a heavier load they are early by about the net's resistance times the"
+  echo "extra load, and their transition is the last driver's, before the"
+  echo "port's wire. compare/ holds the sample ports' timing, flat and through"
+  echo "each model."
   echo
   echo "::"
   echo
