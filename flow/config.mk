@@ -64,7 +64,14 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/global_place.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/global_place_end.tcl
+# Setup repair at placement runs only in the trial variant place_repair
+# (runs/place_4.rst, runs/place_5.rst). The layout that the sign-off judges
+# is built without it, as it was signed off.
+ifeq ($(FLOW_VARIANT),place_repair)
+export POST_RESIZE_TCL = $(FLOW_DIR)/hooks/place_timing.tcl
+else
 export POST_RESIZE_TCL = $(FLOW_DIR)/hooks/supply_connect.tcl
+endif
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/supply_connect.tcl
 export SCAN_CHAINS = 16
 export SKIP_REPORT_METRICS = 1

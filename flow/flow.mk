@@ -23,7 +23,7 @@ FLOW_VARS = DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
 ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) $(FLOW_VARS)
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-eco check-place \
-  check-floorplan check-clocks check-overflow flow-image flow-clean
+  check-floorplan check-placed-timing check-clocks check-overflow flow-image flow-clean
 
 # Content stamps
 # Each stage waits on a stamp of its own inputs, whose date moves only when
@@ -83,9 +83,18 @@ check-place: $(PLACED_ODB)
 check-floorplan: $(PLACED_ODB)
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --odb $(PLACED_ODB) --config $(FLOW_DIR)/config.mk
 
-# Resizing and detailed placement
-$(FLOW_RESULTS)/3_place.odb: $(PLACED_ODB)
+# Resizing, setup repair in the variant place_repair, and detailed placement
+$(FLOW_RESULTS)/3_place.odb: $(PLACED_ODB) $(call stamp,3_4,$(FLOW_DIR)/config.mk \
+    $(FLOW_HOOKS)/place_timing.tcl $(FLOW_HOOKS)/supply_connect.tcl $(FLOW_HOOKS)/corner_rc.tcl)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Placed timing at the slow corner, in func3g and func1g5
+# Fails when fab_a misses -0.35 ns in func3g or fab_b misses in func1g5.
+check-placed-timing: $(FLOW_RESULTS)/3_place.odb
+	PLACED_REPORT_ODB=$< $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_placed.tcl RUN_LOG_NAME_STEM=3_place_timing
+	PLACED_REPORT_ODB=$< SIGNOFF_MODE=func1g5 $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=3_place_timing_func1g5
+	grep -E "^(clock|path) " $(FLOW_LOGS)/3_place_timing.log $(FLOW_LOGS)/3_place_timing_func1g5.log
 
 # Constraints for the later stages, written again when they change
 # The stock flow carries the copy that the floorplan stage wrote, so a

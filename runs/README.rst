@@ -42,6 +42,9 @@ Run                          Stage reached      WNS (ns) TNS (ns) Hold (ns) Over
 `eco_7 <eco_7.rst>`_         ECO round 2, final +0.114   0        +0.022              0 (g)   
 `signoff_5 <signoff_5.rst>`_ sign-off, PASS     +0.114   0        +0.022              0 (g)   
 `signoff_6 <signoff_6.rst>`_ sign-off, PASS     +0.114   0        +0.022              0 (g)   
+`place_4 <place_4.rst>`_     detailed placement -0.053   -0.10                        not run
+`place_5 <place_5.rst>`_     detailed placement -1.870   -89.69                       not run
+`place_5 <place_5.rst>`_     placement, repair  -0.526   -2.37                        not run
 ============================ ================== ======== ======== ========= ========= ======= ==========
 
 (a) Both the trial of commit fbfd86e and the frozen RTL, still in the
