@@ -1110,6 +1110,27 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# Route the clock tree's wide nets again from guides of their own
+# A detailed route that starts from a routed database finds some 600
+# spacing violations among the kept wires (671 on the routing stage's own
+# result, 614 on the first round's, with no edit made), and where it rips up
+# a net of the clock_wide rule that has kept wires but no guides, it leaves
+# that net's pins unvisited: the second round of runs/signoff_9.rst stopped
+# with DRT-0206 on 35 trunk and upper tree nets, and the same break follows
+# on the first round's result with no edit at all. Those nets are therefore
+# routed afresh, from the global route, as in the routing stage.
+set wide 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" && ![$net isSpecial] } {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched [$net getName] $net
+    incr wide
+  }
+}
+puts "ECO: $wide nets of a non-default rule routed again"
 puts "ECO: [dict size $touched] nets to route again"
 
 # Unroute any wire that holds a diagonal step

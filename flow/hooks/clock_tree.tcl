@@ -101,11 +101,16 @@ proc ::tree_place { inst xy } {
 }
 
 # Create a buffer at a point with a clock net on its output
+# The net takes the buffer's name with a suffix: a net named like an
+# instance has its extracted nodes (net:N) read back as pins of that
+# instance, which the timer drops as unknown (STA-1652, over 1,000 per
+# extraction in runs/signoff_9.rst), so the tree's wires lost part of their
+# parasitics.
 proc ::tree_buffer { master name xy } {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   ::tree_place $inst $xy
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   return $inst

@@ -23,6 +23,19 @@ global_route -end_incremental -allow_congestion
 grt::clear_route_guides
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
+# Repair slew and load on the final routes, and route every net once more
+# The full route above detours nets round the congested channels, and on
+# the closing run of runs/grt_7.rst those detours left a 0.772 pF net and a
+# 5.3 ns slew at a register input, which made the stage's setup -1.892 ns
+# (recovery from fab_rst_n). The repair splits such nets where the final
+# routes run, and the route after it is again a full one, so that the
+# overflow check judges a route made with the stage's rounds.
+estimate_parasitics -global_routing
+repair_design_helper
+detailed_placement
+grt::clear_route_guides
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
 # Repair antennas on the global routes
 # The clock tree's kept nets are released for the diodes, since a diode on
 # a kept net stops the repair (ODB-0373), and are kept again after it.
