@@ -1111,26 +1111,30 @@ foreach net [dict values $touched] {
   }
 }
 
-# Route the clock tree's wide nets again from guides of their own
-# A detailed route that starts from a routed database finds some 600
-# spacing violations among the kept wires (671 on the routing stage's own
-# result, 614 on the first round's, with no edit made), and where it rips up
-# a net of the clock_wide rule that has kept wires but no guides, it leaves
-# that net's pins unvisited: the second round of runs/signoff_9.rst stopped
-# with DRT-0206 on 35 trunk and upper tree nets, and the same break follows
-# on the first round's result with no edit at all. Those nets are therefore
-# routed afresh, from the global route, as in the routing stage.
-set wide 0
+# Route the clock tree's wide nets again, from a global route of their own
+# A detailed route that starts from a routed database finds the wires of
+# the clock_wide nets in violation of themselves (671 spacing markers on
+# the routing stage's own result and 614 on the first round's, every one on
+# a trunk or upper tree net, with no edit made), and mending them leaves
+# pins of those nets unvisited: the second round of runs/signoff_9.rst
+# stopped with DRT-0206 on 35 trunk and upper tree nets, and the same break
+# follows on the first round's result with no edit and with the rule taken
+# off the nets (runs/eco_9.rst). Those nets are therefore routed afresh in
+# this session: globally without their rule, since with it the global
+# router gives the rule up net by net (GRT-0273) after rounds of 60
+# iterations each, and in detail with it, within those guides.
+set ::eco_wide_rules {}
 foreach net [$block getNets] {
   if { [$net getNonDefaultRule] ne "NULL" && ![$net isSpecial] } {
+    dict set ::eco_wide_rules [$net getName] [[$net getNonDefaultRule] getName]
+    $net setNonDefaultRule NULL
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
     dict set touched [$net getName] $net
-    incr wide
   }
 }
-puts "ECO: $wide nets of a non-default rule routed again"
+puts "ECO: [dict size $::eco_wide_rules] nets of a non-default rule routed again"
 puts "ECO: [dict size $touched] nets to route again"
 
 # Unroute any wire that holds a diagonal step
@@ -1240,6 +1244,10 @@ if { [catch { estimate_parasitics -global_routing } message] } {
   ::eco_report_failing "in the forecast"
 }
 
+# The wide nets take their rule again for the detailed route
+foreach {name rule} $::eco_wide_rules {
+  [$block findNet $name] setNonDefaultRule [$block findNonDefaultRule $rule]
+}
 set ::all_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$::all_args
 
