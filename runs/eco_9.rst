@@ -1,0 +1,91 @@
+ECO detailed route on the clock_wide nets: the cause of DRT-0206
+===============================================================
+
+The second ECO round of the closing run of ``runs/signoff_9.rst`` stopped
+in its detailed route with DRT-0206 (checkConnectivity) on 35 trunk and
+upper tree nets. This record gives the short runs that found the cause and
+the change that the ECO took from them. Each run loads a database of that
+closing run (flow of commit c9926b1) in OpenROAD through the stock
+``load_design``, at 4 to 8 threads, and runs the steps named; none of them
+changes a flow result.
+
+What the second round changed
+-----------------------------
+
+The second round was run again up to the point where it unroutes the nets
+that it changed, with a print of those nets. It changed 67 nets: 24
+useful-skew cells with their leaf nets, their 24 new nets and a few data
+nets of ``u_manager``. No trunk or tree level was among them, so the nets
+that broke kept their wires from the first round untouched.
+
+A detailed route with no edit
+-----------------------------
+
+========================================= ================== ==================================
+Database and step                         Markers at the     End
+                                          first iteration
+========================================= ================== ==================================
+Routing stage result (``base``), with     671: 615, 45, 8,   report read, 671 of 671 on a
+fill, one iteration                       3 spacing on       trunk or upper tree net
+                                          Metal2 to Metal5
+First round's result (``eco``), with      614                DRT-0206 at the third iteration
+fill, 64 iterations                                          on the same kind of nets
+First round's result, fill removed as the 614: 529         report read, 615 of 615 on a
+ECO does, one iteration                   spacing, 85 min    trunk or upper tree net
+                                          area
+First round's result, fill removed, rule  244: 159 spacing,  244, 245, 240, then DRT-0206 at
+taken off the 46 clock_wide nets, wires   85 min area        the third iteration on 32 of
+kept, 64 iterations                                          those nets
+First round's result, fill removed, rule  498                498, 38, 21, 18, ..., 1, 0 at the
+off, the 46 nets unrouted, global route                      19th iteration; 9:03 at 6
+of those nets (0 overflow, 41,940 um),                       threads; no connectivity error
+rule put back, 64 iterations
+First round's result, fill removed, the   (not reached)      stopped: the global router gave
+46 nets unrouted with their rule kept                        up the rule on
+                                                             ``clock_fabric_level_3_1``,
+                                                             ``clock_fabric_level`` and
+                                                             ``clock_fabric_level_3``
+                                                             (GRT-0273), with rounds of up to
+                                                             60 iterations after each, and
+                                                             was still in its fourth round
+                                                             after about 20 minutes
+========================================= ================== ==================================
+
+Every marker that a detailed route finds on a routed database lies on a
+net of the ``clock_wide`` rule, and most name that net alone, for example::
+
+   violation type: Metal Spacing
+     srcs: net:clock_fabric_level_1
+     bbox = (305.3800, 1125.8200) - (305.6600, 1126.2200) on Layer Metal2
+   violation type: Min Area
+     srcs: net:clock_fabric_level_0_0
+     bbox = (305.6550, 402.6350) - (305.8650, 402.9250) on Layer Metal2
+
+So the wide wires, written to the database by one session and read by the
+next, do not read back as the router left them. In the first round the
+router mended them from the routing stage's result (2,568 markers to 0, no
+break). In the second round, on the first round's result, mending them cut
+those nets. Taking the rule off while the wires stay does not help. Routing
+the nets afresh in the session clears it. Whether the GDS shapes of these
+wires pass the kit's rules is for the sign-off DRC of a finished layout;
+the Min Area boxes above (0.21 by 0.29 um on Metal2) would fail the kit's
+minimum area if they were real shapes.
+
+Change
+------
+
+``flow/eco.tcl`` (commit 7b1c190) unroutes every net of a non-default rule
+in each round, takes the rule off for the round's global route, puts it
+back, and routes those nets in detail with it. The closing run after
+commit 7b1c190 is the first flow run with this change. The first version
+of the change (commit 7bb5bf4) kept the rule for the global route and was
+replaced before any flow run used it, for the GRT-0273 rounds in the last
+row of the table.
+
+What was not run
+----------------
+
+The fixed ECO was not run as a whole on the closing run of
+``signoff_9``; the short runs above stop after the detailed route. The
+question why the written wide wires read back with markers was not
+followed into the router's database code.
