@@ -71,6 +71,30 @@ wires pass the kit's rules is for the sign-off DRC of a finished layout;
 the Min Area boxes above (0.21 by 0.29 um on Metal2) would fail the kit's
 minimum area if they were real shapes.
 
+Metal pieces below the minimum area in the GDS
+----------------------------------------------
+
+A short KLayout script (run here, not committed) merged Metal2 to Metal5 of
+three GDS files and counted the polygons below the kit's minimum metal
+area of 0.144 um2:
+
+======================================================== ====== ====== ====== ======
+GDS                                                      Metal2 Metal3 Metal4 Metal5
+======================================================== ====== ====== ====== ======
+Routing stage result of ``signoff_9`` (``base``)         0      0      0      0
+First ECO round of ``signoff_9`` (``eco``), as written   35     33     16     2
+First round's result with the 46 wide nets routed afresh 0      0      0      0
+as in the change below, written and streamed by the
+flow's GDS step
+======================================================== ====== ====== ====== ======
+
+The 86 pieces of the first round are the landing pads of stacked vias on
+the wide nets (0.0609 um2 on Metal2, 0.0580 um2 above), where the router
+mended the read-back markers; they match the 85 Min Area markers of the
+table above. That layout would have failed the kit's minimum area rule.
+The routing stage's own result has none, and neither has the route of the
+change.
+
 Change
 ------
 
