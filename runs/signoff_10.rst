@@ -1,0 +1,91 @@
+Second closing run
+==================
+
+``make`` with ``RECORD=1`` from a clean checkout with an empty build
+folder, 12 threads for the flow and 8 for the ECO, started once. The flow
+to the routed design is that of commit 7bb5bf4 (tree nets named apart from
+their buffers, a slew and load repair after the final global route). The
+ECO is that of commit 7b1c190, taken into the checkout while the run was in
+global routing, before the ECO stage was reached; that commit changes
+``flow/eco.tcl`` alone (``runs/eco_9.rst``), which no stage before the ECO
+reads, and the stages' content stamps show no earlier stage redone.
+
+Stages
+------
+
+======================== ========= ===========================================
+Stage                    Time      Result
+======================== ========= ===========================================
+Synthesis to placement   about 50  placed in the frozen outline (short
+                         min       diagnostic runs shared the machine)
+Clock trees (``cts_7``)  6:31      fabric 2.290 and 0.323 ns, link 2.327 and
+                                   0.333 ns against 2.25 and 0.35 ns
+Global route (``grt_8``) 1:14:46   0 overflow, setup -3.812 ns on the global
+                                   route's parasitics
+Detailed route           39:58     0 violations, clean after 3 antenna rounds
+ECO round 1              about 75  see below; 0 pieces below the minimum
+                         min       metal area (``eco_9``)
+ECO round 2              running   at the time of this record
+======================== ========= ===========================================
+
+Routed, before the ECO
+----------------------
+
+The first round read the routed design at setup -3.558 ns, hold
+-0.429 ns and TNS -375.998 ns with its own extraction, and with no STA-1652
+warning: the tree nets' extracted nodes are now read in full. The worst
+slews are on nets that run from the route lookup into the SRAM pin channel
+and back, for example ``u_route.g_way[1].u_way.entry_q[57]``, driven by an
+``sg13g2_sdfrbpq_1``, with four pins 662 um apart (half-perimeter) and
+0.76 pF of routed load, and ``net37495``, driven by an ``sg13g2_buf_2``
+over 1,203 um.
+
+ECO round 1
+-----------
+
+::
+
+   ECO: slack before repair
+   worst slack max -3.558
+   worst slack min -0.429
+   ECO: 12 SRAM input buffers
+   ECO: 76 clocks delayed, 13 left on port registers or SRAMs, 4 left at the tree limits
+   ECO: failing u_manager.state[22]_reg/Q to u_manager.u_blockage.diagonal[5]_reg/D, slack -0.123 ns, 10 logic levels, 27 cells
+   ECO: 46 nets of a non-default rule routed again
+   ECO: 677 nets to route again
+   detail_route_antennas: clean after 2 rounds of repair
+   antenna_strict: clean after 2 rounds
+
+The detailed route of the changed nets and of the 46 wide nets ended with
+no violation and no connectivity error.
+
+Sign-off of the first round's layout
+------------------------------------
+
+Beside the run, the sign-off command judged the first round's layout
+(``signoff run signoff/ammer_xbar.toml -D final=eco -j 6 --out
+build/signoff/full_eco``, not recorded), while the second round ran::
+
+   FAIL  electrical   15 of 28 items passed, 525 s
+        fail slew/func3g/slow_1p08V_125C: 10 pins over; worst g_port[6].u_port.rx_dword_q[14]_reg/SCD 2.846 ns (at most 2.507), ANTENNA_798/A 2.846 ns (at most 2.507)
+        fail capacitance/func3g/slow_1p08V_125C: 4 pins over; worst g_port[8].u_port.rx_dword_q[14]_reg/Q 445.6 fF (at most 300), _59001_/Y 356.1 fF (at most 300)
+   FAIL  slack        56 of 63 items passed, 533 s
+        fail setup/func3g/slow_1p08V_125C: -0.50125 ns (at least 0), u_route.request_pick_n[11]_reg/Q to u_route.e_set_q[0]_reg/D; 11 of 34806 endpoints miss, by 1.203 ns in all
+        fail hold/func3g/fast_1p32V_m40C: -0.095294 ns (at least 0), u_route.g_way[0].u_way.tag[20]_reg/Q to u_route.g_way[5].u_way.tag_q[20]_reg/D; 4 of 34783 endpoints miss, by 0.1113 ns in all
+        fail removal/shift/fast_1p32V_m40C: -0.11514 ns (at least 0), link_rst_n to u_link_reset.stage1_q_reg/RESET_B; 2 of 14049 endpoints miss, by 0.23 ns in all
+        fail output_hold/shift/fast_1p32V_m40C: -0.033451 ns (at least 0), u_apb.apb_rdata[13]_reg/Q to apb_rdata[13]; 25 of 566 endpoints miss, by 0.284 ns in all
+   PASS  drc          3 of 3 items passed, 1098 s
+   PASS  lvs          10 of 10 items passed, 1632 s
+   PASS  clocks       27 of 27 items passed, 1674 s
+   SIGNOFF FAIL ammer_xbar (not signed off): 26 passed; failed: slack, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+   figures: ... cell_area_um2=1.783e+06 wire_length_um=1.0391e+07 power_mw=95.313 period_ns=7.042 setup_slack_ns=-0.50125 hold_slack_ns=-0.11514 ...
+
+The slew and load misses are the detoured nets above that the first
+round's upsizing left. Setup and func3g hold are what the second round
+repairs on the new extraction. The removal of ``link_rst_n`` at its first
+synchronizer stage and the output hold of ``apb_rdata`` are shift-mode
+checks at the typical and fast corners, which the ECO does not time: it
+runs in func3g and mends only ``apb_ready`` in shift. The record check
+fails because every figure of this layout differs from the recorded ones
+of ``signoff_8`` (for example power 95.3 mW against 108.25 mW and cell area
+1,783,000 against 1,935,700 um2).
