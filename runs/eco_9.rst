@@ -1,5 +1,5 @@
 ECO detailed route on the clock_wide nets: the cause of DRT-0206
-===============================================================
+================================================================
 
 The second ECO round of the closing run of ``runs/signoff_9.rst`` stopped
 in its detailed route with DRT-0206 (checkConnectivity) on 35 trunk and
@@ -21,35 +21,30 @@ that broke kept their wires from the first round untouched.
 A detailed route with no edit
 -----------------------------
 
-========================================= ================== ==================================
-Database and step                         Markers at the     End
-                                          first iteration
-========================================= ================== ==================================
-Routing stage result (``base``), with     671: 615, 45, 8,   report read, 671 of 671 on a
-fill, one iteration                       3 spacing on       trunk or upper tree net
-                                          Metal2 to Metal5
-First round's result (``eco``), with      614                DRT-0206 at the third iteration
-fill, 64 iterations                                          on the same kind of nets
-First round's result, fill removed as the 614: 529         report read, 615 of 615 on a
-ECO does, one iteration                   spacing, 85 min    trunk or upper tree net
-                                          area
-First round's result, fill removed, rule  244: 159 spacing,  244, 245, 240, then DRT-0206 at
-taken off the 46 clock_wide nets, wires   85 min area        the third iteration on 32 of
-kept, 64 iterations                                          those nets
-First round's result, fill removed, rule  498                498, 38, 21, 18, ..., 1, 0 at the
-off, the 46 nets unrouted, global route                      19th iteration; 9:03 at 6
-of those nets (0 overflow, 41,940 um),                       threads; no connectivity error
-rule put back, 64 iterations
-First round's result, fill removed, the   (not reached)      stopped: the global router gave
-46 nets unrouted with their rule kept                        up the rule on
-                                                             ``clock_fabric_level_3_1``,
-                                                             ``clock_fabric_level`` and
-                                                             ``clock_fabric_level_3``
-                                                             (GRT-0273), with rounds of up to
-                                                             60 iterations after each, and
-                                                             was still in its fourth round
-                                                             after about 20 minutes
-========================================= ================== ==================================
+.. list-table::
+   :header-rows: 1
+
+   * - Database and step
+     - Markers at the first iteration
+     - End
+   * - Routing stage result (``base``), with fill, one iteration
+     - 671: 615, 45, 8 and 3 spacing on Metal2 to Metal5
+     - report read, 671 of 671 on a trunk or upper tree net
+   * - First round's result (``eco``), with fill, 64 iterations
+     - 614
+     - DRT-0206 at the third iteration on the same kind of nets
+   * - First round's result, fill removed as the ECO does, one iteration
+     - 614: 529 spacing, 85 min area
+     - report read, 615 of 615 on a trunk or upper tree net
+   * - First round's result, fill removed, rule taken off the 46 clock_wide nets, wires kept, 64 iterations
+     - 244: 159 spacing, 85 min area
+     - 244, 245, 240, then DRT-0206 at the third iteration on 32 of those nets
+   * - First round's result, fill removed, rule off, the 46 nets unrouted, global route of those nets (0 overflow, 41,940 um), rule put back, 64 iterations
+     - 498
+     - 498, 38, 21, 18, ..., 1, 0 at the 19th iteration; 9:03 at 6 threads; no connectivity error
+   * - First round's result, fill removed, the 46 nets unrouted with their rule kept
+     - not reached
+     - stopped: the global router gave up the rule on ``clock_fabric_level_3_1``, ``clock_fabric_level`` and ``clock_fabric_level_3`` (GRT-0273), with rounds of up to 60 iterations after each, and was still in its fourth round after about 20 minutes
 
 Every marker that a detailed route finds on a routed database lies on a
 net of the ``clock_wide`` rule, and most name that net alone, for example::
