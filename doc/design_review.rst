@@ -303,8 +303,11 @@ outcome.
        ``signoff_9``, which stopped before sign-off. Its second ECO round
        kept useful skew inside the limits and left the blockage registers
        of ``u_manager.u_blockage`` at up to -0.163 ns, on paths of 18 to
-       20 cells from ``u_manager.state``. Open: the RTL change with that
-       report as its reason.
+       20 cells from ``u_manager.state``. The second closing run
+       ``signoff_10`` repeats it: its first ECO round left
+       ``u_manager.state[22]`` to ``u_manager.u_blockage.diagonal[5]`` at
+       -0.123 ns (10 logic levels, 27 cells) with useful skew at its limit.
+       Open: the RTL change with those reports as its reason.
    * - T5
      - Merging the test multiplexer into the switch's output gate lets
        functional clocks into shift. The switch gates take ``test_mode`` as
