@@ -25,7 +25,8 @@ Global route (``grt_8``) 1:14:46   0 overflow, setup -3.812 ns on the global
 Detailed route           39:58     0 violations, clean after 3 antenna rounds
 ECO round 1              about 75  see below; 0 pieces below the minimum
                          min       metal area (``eco_9``)
-ECO round 2              running   at the time of this record
+ECO round 2              about 55  detailed routes clean, see below
+                         min
 ======================== ========= ===========================================
 
 Routed, before the ECO
@@ -89,3 +90,31 @@ runs in func3g and mends only ``apb_ready`` in shift. The record check
 fails because every figure of this layout differs from the recorded ones
 of ``signoff_8`` (for example power 95.3 mW against 108.25 mW and cell area
 1,783,000 against 1,935,700 um2).
+
+ECO round 2
+-----------
+
+The second round read the first round's layout with its new extraction at
+the figures that sign-off gave it (setup -0.501 ns, hold -0.095 ns), which
+shows that the ECO's extraction and sign-off's now agree on this layout::
+
+   ECO: slack before repair
+   worst slack max -0.501
+   worst slack min -0.095
+   ECO: tree fab_a before useful skew, 7522 registers, 1.893 to 3.119 ns, mean 2.125, skew 1.226
+   ECO: 5 clocks delayed, 42 left on port registers or SRAMs, 16 left at the tree limits
+   ECO: slack after setup repair, changed nets estimated from placement
+   worst slack max 0.104
+   ECO: g_port[8].u_port.rx_dword_q[14]_reg sg13g2_sdfrbpq_1 over the slew or load limit, left
+   ECO: _59001_ sg13g2_nor2_2 over the slew or load limit, left
+   ECO: u_route.g_way[4].u_way.entry_q[42]_reg sg13g2_sdfrbpq_1 over the slew or load limit, left
+   ECO: _60152_ sg13g2_and2_1 over the slew or load limit, left
+   ECO: 0 drivers upsized
+   ECO: 46 nets of a non-default rule routed again
+   ECO: 384 nets to route again
+
+The drivers over the slew or load limit are registers and gates, which the
+ECO's upsizing step leaves (it upsizes buffers only), so the electrical
+misses of the first round stay. A buffer after each such driver, at the
+driver, would take the long wire off it; that is the next change to the
+ECO.
