@@ -1012,6 +1012,7 @@ proc ::eco_upsize_overloaded { } {
     }
   }
   set upsized 0
+  set buffered 0
   foreach name [dict keys $drivers] {
     set cell [get_cells $name]
     set master [get_full_name [get_lib_cells -of_objects $cell]]
@@ -1026,10 +1027,33 @@ proc ::eco_upsize_overloaded { } {
       incr upsized
       puts "ECO: $name $master over the slew or load limit, now sg13g2_buf_8"
     } else {
-      puts "ECO: $name $master over the slew or load limit, left"
+      # A register or gate that drives the long wire itself gets a buffer
+      # beside it, which takes every load and the wire off it. The second
+      # closing run left four such drivers over the limits in both rounds
+      # (runs/signoff_10.rst), on nets detoured through the SRAM pin channel.
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+        set out_net [get_nets -quiet -of_objects $out]
+        if { $out_net eq "" } {
+          continue
+        }
+        # A clock net stays as the tree built it
+        set db_net [sta::sta_to_db_net $out_net]
+        if { [$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch] } {
+          puts "ECO: $name drives clock net [get_full_name $out_net], left"
+          continue
+        }
+        set count [expr { [::eco_last_index eco_load_] + 1 }]
+        insert_buffer -buffer_cell sg13g2_buf_16 -net $out_net \
+          -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+          -buffer_name eco_load_${count}_ -net_name eco_load_net_${count}_
+        incr buffered
+      }
+      puts "ECO: $name $master over the slew or load limit, buffered with sg13g2_buf_16"
     }
   }
-  puts "ECO: $upsized drivers upsized"
+  puts "ECO: $upsized drivers upsized, $buffered outputs buffered"
 }
 ::eco_upsize_overloaded
 sta::delays_invalid
