@@ -118,3 +118,37 @@ ECO's upsizing step leaves (it upsizes buffers only), so the electrical
 misses of the first round stay. A buffer after each such driver, at the
 driver, would take the long wire off it; that is the next change to the
 ECO.
+
+Sign-off of the final layout
+----------------------------
+
+``make`` then ran ``scripts/run_signoff.sh`` on the second round's layout
+(``signoff run signoff/ammer_xbar.toml -D final=eco2 -j 8 --record``)::
+
+   FAIL  electrical   15 of 28 items passed, 655 s
+        fail slew/func3g/slow_1p08V_125C: 8 pins over; worst g_port[6].u_port.rx_dword_q[14]_reg/SCD 2.862 ns (at most 2.507), ANTENNA_798/A 2.862 ns (at most 2.507)
+        fail capacitance/func3g/slow_1p08V_125C: 4 pins over; worst g_port[8].u_port.rx_dword_q[14]_reg/Q 448.3 fF (at most 300), _59001_/Y 355.7 fF (at most 300)
+   FAIL  slack        51 of 63 items passed, 662 s
+        fail setup/func3g/slow_1p08V_125C: -0.14202 ns (at least 0), u_manager.forward_awt[20]_reg/Q to _93483__leaf5/GATE; 12 of 34806 endpoints miss, by 0.5018 ns in all
+        fail removal/func3g/fast_1p32V_m40C: -0.08286 ns (at least 0), u_fab_reset.stage2_q_reg/Q to u_route.g_way[5].u_way.entry_q[35]_reg/RESET_B; 8 of 14047 endpoints miss, by 0.5322 ns in all
+        fail hold/func3g/fast_1p32V_m40C: -0.17028 ns (at least 0), u_manager.u_blockage.ppt_count[39]_reg/Q to u_manager.u_blockage.expired[7]_reg/SCD; 86 of 34783 endpoints miss, by 5.19 ns in all
+        fail removal/shift/fast_1p32V_m40C: -0.10951 ns (at least 0), link_rst_n to u_link_reset.stage1_q_reg/RESET_B; 7 of 14049 endpoints miss, by 0.2543 ns in all
+        fail output_hold/shift/fast_1p32V_m40C: -0.030017 ns (at least 0), u_apb.apb_rdata[13]_reg/Q to apb_rdata[13]; 22 of 566 endpoints miss, by 0.2039 ns in all
+   PASS  drc          3 of 3 items passed, 1298 s
+   PASS  lvs          10 of 10 items passed, 1308 s
+   PASS  ir           2 of 2 items passed, 1692 s
+   FAIL  clocks       21 of 27 items passed, 1892 s
+        fail port_skew/func3g/slow_1p08V_125C/fab_a: 0.67374 ns (at most 0.5), u_route.g_way[1].u_way.entry_q[32]_reg/CLK at 2.801, mean 2.127; 1 of 16 port registers over
+   figures: bench_ingress_mb_per_s=3600.1 bench_egress_mb_per_s=3600.1 synth_cells=65296 die_area_um2=4.2994e+06 core_area_um2=4.1208e+06 cell_area_um2=1.7852e+06 wire_length_um=1.04e+07 power_mw=95.356 period_ns=7.042 setup_slack_ns=-0.14202 hold_slack_ns=-0.1703 timed_endpoints=1.6232e+05 exceptions=9 excepted_endpoints=14004 max_delays_ns=54.46
+   SIGNOFF FAIL ammer_xbar (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The second round took setup from -0.501 to -0.142 ns but left hold worse
+than it found it: 86 endpoints at the fast corner miss by up to 0.170 ns,
+most of them scan inputs in ``u_manager.u_blockage``, whose launching
+registers the useful skew of this round delayed, while the ECO's estimate
+before routing read hold +0.100 ns. The removal of the way entry
+registers from the fabric reset (-0.083 ns) and the port skew of
+``u_route.g_way[1].u_way.entry_q[32]`` (0.674 ns against sign-off's
+0.5 ns) come from the leaf clock wires detoured through the SRAM pin
+channel. The sign-off command's own clock checks passed on the first
+round's layout and fail on this one.
