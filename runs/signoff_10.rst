@@ -144,9 +144,10 @@ Sign-off of the final layout
 
 The second round took setup from -0.501 to -0.142 ns but left hold worse
 than it found it: 86 endpoints at the fast corner miss by up to 0.170 ns,
-most of them scan inputs in ``u_manager.u_blockage``, whose launching
-registers the useful skew of this round delayed, while the ECO's estimate
-before routing read hold +0.100 ns. The removal of the way entry
+the worst a scan input in ``u_manager.u_blockage``, where both rounds
+placed useful-skew delay cells, while the ECO's estimate before routing
+read hold +0.100 ns. Which of the round's edits moved these paths was not
+traced. The removal of the way entry
 registers from the fabric reset (-0.083 ns) and the port skew of
 ``u_route.g_way[1].u_way.entry_q[32]`` (0.674 ns against sign-off's
 0.5 ns) come from the leaf clock wires detoured through the SRAM pin
