@@ -153,3 +153,71 @@ registers from the fabric reset (-0.083 ns) and the port skew of
 0.5 ns) come from the leaf clock wires detoured through the SRAM pin
 channel. The sign-off command's own clock checks passed on the first
 round's layout and fail on this one.
+
+The project's scripts
+---------------------
+
+::
+
+   run_signoff: scan-shift passed in 357 s
+   run_signoff: fourstate passed in 9 s
+   run_signoff: clock-trees FAILED in 158 s
+   run_signoff: rate-switch passed in 26 s
+   run_signoff: placed-timing passed in 41 s
+   run_signoff: floorplan passed in 4 s
+   check_antenna_strict: 31 rules, 0 markers
+   run_signoff: antenna-strict passed in 0 s
+   run_signoff: 6 passed, 2 failed
+
+``scripts/clock_tree_figures.py`` with sign-off's extraction (ns)::
+
+   func3g   slow   fabric   1.909   3.414   2.129   1.505     0.672
+   func3g   slow   link     2.147   2.475   2.302   0.327     0.173
+   func3g   slow   SRAM clock at most +0.218 ns against its read registers
+   FAIL: func3g slow: fabric insertion 3.414 ns above 2.7 ns
+   FAIL: func3g slow: fabric skew 1.505 ns above 0.6 ns
+   FAIL: func3g slow: port register u_route.g_way[1].u_way.entry_q[32]_reg lies +0.672 ns from the fab_a mean, beyond 0.3 ns
+   FAIL: func3g slow: clock of u_route.g_way[3].u_way.u_sram.u_macro 0.218 ns later than its first read register
+   figures: 18 misses
+
+The link tree meets 2.7 and 0.6 ns. The fabric tree misses at the way
+entry registers and SRAM clocks of ``u_route`` beside the SRAM pin
+channel; on the first round's layout the same script read 3.119 and
+1.227 ns. The strict antenna deck finds no marker on this GDS, where
+``signoff_8`` had 62. ``make`` stopped after ``make signoff`` failed, so
+the hand-off views were not written from this layout, and the kit's extra
+DRC rule sets did not run on it.
+
+Against signoff_8
+-----------------
+
+======================================= ====================== ======================
+Figure                                  ``signoff_8``          ``signoff_10``
+======================================= ====================== ======================
+Sign-off                                SIGNOFF PASS           SIGNOFF FAIL (slack,
+                                                               clocks, electrical)
+Setup, worst of modes and corners       +0.107 ns              -0.142 ns
+Hold, worst of modes and corners        +0.068 ns              -0.170 ns
+Power on the workload                   108.25 mW              95.36 mW
+Cell area                               1,935,700 um2          1,785,190 um2
+Fabric tree, func3g slow                3.127 ns, skew 0.745   3.414 ns, skew 1.505
+Link tree, func3g slow                  2.660 ns               2.475 ns, skew 0.327
+Port register off its tree's mean       +0.527 ns              +0.672 ns
+Strict antenna deck                     62 markers             0 markers
+Die area                                4,299,399 um2          4,299,399 um2
+Project scripts passing                 6 of 8                 6 of 8
+======================================= ====================== ======================
+
+Layout
+------
+
+.. figure:: signoff_10.png
+   :width: 600
+
+   The final layout of this run, drawn by ``flow/floorplan_image.py``
+   (``make floorplan-image``) from its database, cells coloured by unit.
+   The route lookup's cells fill the pin channel between the two upper
+   rows of SRAMs and the band below them; the manager, which reads the
+   lookup's results, lies south and east of it.
+
+``runs/signoff.csv`` holds this run's figures, written by ``RECORD=1``.
