@@ -7,7 +7,7 @@ JOBS ?= 8
 
 .PHONY: all ci check-function check-early fourstate model signoff handoff handoff-views check-handoff \
   check-antenna test-antenna-check test-handoff-check check-drc-extra floorplan-image clean \
-  murphi-cases rate-switch scan-shift arb-stream
+  murphi-cases conn-cases rate-switch scan-shift arb-stream
 
 all: handoff
 
@@ -93,6 +93,10 @@ clean:
 # Run the directed bench of the model-checking traces
 murphi-cases:
 	bash tests/run_murphi_cases.sh
+
+# Run the directed cases of the connection manager, route table and link state
+conn-cases:
+	JOBS=2 bash tests/run_conn_cases.sh
 
 # Stream from a source from ARB_WON on, one dword a link cycle (fails on
 # this RTL: the ingress buffer loses a dword behind the forwarded OPEN)

@@ -574,7 +574,6 @@ module ammer_xbar
   logic [PHYS-1:0][15:0]   forward_awt;
   logic [PHYS-1:0]         forward_busy;
   logic [PHYS-1:0]         ingress_flush_next;
-  logic [PHYS-1:0]         ingress_hold_next;
   logic [PHYS-1:0]         egress_full;
   logic [PHYS-1:0]         egress_empty;
   logic [PHYS-1:0]         egress_write;
@@ -632,7 +631,6 @@ module ammer_xbar
       .forward_awt        (forward_awt[phy]),
       .forward_busy       (forward_busy[phy]),
       .ingress_flush_next (ingress_flush_next[phy]),
-      .ingress_hold_next  (ingress_hold_next[phy]),
       .egress_full        (egress_full[phy]),
       .egress_empty       (egress_empty[phy]),
       .egress_write       (egress_write[phy]),
@@ -754,7 +752,6 @@ module ammer_xbar
     .head_valid         (head_valid_q),
     .egress_empty       (egress_empty),
     .ingress_flush_next (ingress_flush_next),
-    .ingress_hold_next  (ingress_hold_next),
     .partner_valid      (partner_valid),
     .partner            (partner),
     .pace               (pace),

@@ -17,6 +17,8 @@ module ax_cm_blockage
   output logic search_request,
   output logic [PHYS-1:0] on_cycle,
   output logic search_clean,
+  output logic [PHYS-1:0] no_usable_phy,
+  output logic [PHYS-1:0] no_ready_phy,
   input  logic recovery_start,
   input  logic recovery_done,
   input  logic recovery_reject
@@ -31,6 +33,7 @@ module ax_cm_blockage
 
   logic [3:0] check_row;
   logic [PHYS-1:0] check_eligible;
+  logic check_ready;
   logic check_all_held;
   logic [PHYS-1:0] all_held;
   logic [PHYS-1:0][4:0] ppt_count;
@@ -76,8 +79,10 @@ module ax_cm_blockage
   end
 
   // Check one waiting request per cycle for a port whose phys are all held
+  // The same check marks a request whose port has no usable or no ready phy.
   always_comb begin
     check_eligible = dest_mask[check_row] & link_ready & (link_rate | {PHYS{!rate_3g[check_row]}});
+    check_ready = |(dest_mask[check_row] & link_ready);
     check_all_held = |check_eligible && &(~check_eligible | held);
   end
 
@@ -85,6 +90,8 @@ module ax_cm_blockage
     if (!fab_rst_n_sync) begin
       check_row <= 4'd0;
       all_held <= '0;
+      no_usable_phy <= '0;
+      no_ready_phy <= '0;
     end else begin
       if (check_row == 4'(PHYS - 1)) begin
         check_row <= 4'd0;
@@ -94,8 +101,12 @@ module ax_cm_blockage
       for (int p = 0; p < PHYS; p++) begin
         if (check_row == 4'(p)) begin
           all_held[p] <= waiting[p] && check_all_held;
+          no_usable_phy[p] <= waiting[p] && !(|check_eligible);
+          no_ready_phy[p] <= waiting[p] && !check_ready;
         end else begin
           all_held[p] <= all_held[p] && waiting[p];
+          no_usable_phy[p] <= no_usable_phy[p] && waiting[p];
+          no_ready_phy[p] <= no_ready_phy[p] && waiting[p];
         end
       end
     end

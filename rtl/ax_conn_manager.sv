@@ -24,7 +24,6 @@ module ax_conn_manager
   input  logic [PHYS-1:0] head_valid,
   input  logic [PHYS-1:0] egress_empty,
   output logic [PHYS-1:0] ingress_flush_next,
-  output logic [PHYS-1:0] ingress_hold_next,
   output logic [PHYS-1:0] partner_valid,
   output logic [PHYS-1:0][3:0] partner,
   output logic [PHYS-1:0] pace,
@@ -83,6 +82,9 @@ module ax_conn_manager
   logic [PHYS-1:0] idle_before;
   logic [PHYS-1:0] unsettled_before;
   logic [PHYS-1:0] eligible;
+  logic [PHYS-1:0] eligible_idle;
+  logic [PHYS-1:0] scan_idle;
+  logic scan_fast;
   logic [3:0] rotate_start;
 
   // Grant stage after the arbitration scan
@@ -109,6 +111,7 @@ module ax_conn_manager
   logic [PHYS-1:0] event_reject;
   logic [PHYS-1:0] event_close;
   logic [PHYS-1:0] event_break;
+  logic [PHYS-1:0] data_seen;
   logic [PHYS-1:0] idle;
   logic [PHYS-1:0] pre_arbitration;
   logic [PHYS-1:0] settled;
@@ -147,6 +150,11 @@ module ax_conn_manager
   logic [PHYS-1:0] grant_phy;
   logic [PHYS-1:0] recovery_ready;
   logic [PHYS-1:0] recovery_reject;
+  logic [PHYS-1:0] no_usable_phy;
+  logic [PHYS-1:0] no_ready_phy;
+  logic [PHYS-1:0] unreachable_tick;
+  logic [PHYS-1:0] unreachable_q;
+  logic [PHYS-1:0] unreachable_reject;
   logic recovery_any;
   logic recovery_finished;
   logic [PHYS-1:0] collision_lost;
@@ -213,6 +221,7 @@ module ax_conn_manager
       event_reject <= '0;
       event_close <= '0;
       event_break <= '0;
+      data_seen <= '0;
     end else begin
       link_up_q <= link_side_up;
       phy_up <= link_side_up & link_ready;
@@ -224,6 +233,7 @@ module ax_conn_manager
         event_close[p] <= event_valid[p] && !quiet[p] && event_code[p] == EVENT_CLOSE;
         event_break[p] <= event_valid[p] && !quiet[p] && event_code[p] == EVENT_BREAK;
       end
+      data_seen <= head_valid;
     end
   end
 
@@ -250,11 +260,11 @@ module ax_conn_manager
   end
 
   // Mark idle phys and requests still ahead of arbitration
-  // Hold back the lookup of an OPEN received on the outbound phy of a pathway until the collision is settled or the pathway ends.
+  // Hold back the lookup of an OPEN received on the outbound phy of a pathway until the collision is settled or the pathway ends and its quiet time is over.
   always_comb begin
     for (int p = 0; p < PHYS; p++) begin
       idle[p] = phy_up[p] && state[p] == STATE_IDLE && !req_pending[p] && !ack_wait[p] && !dest_busy[p] && !quiet[p];
-      lookup_request[p] = state[p] == STATE_LOOKUP && req_pending[p] && !dest_busy[p] && link_up_q[p];
+      lookup_request[p] = state[p] == STATE_LOOKUP && req_pending[p] && !dest_busy[p] && !quiet[p] && link_up_q[p];
       pre_arbitration[p] = state[p] == STATE_IDLE && req_pending[p] && !ack_wait[p] && phy_up[p];
       pre_arbitration[p] = pre_arbitration[p] || lookup_request[p] || state[p] == STATE_ROUTE;
       settled[p] = blockers[p] == '0;
@@ -266,9 +276,11 @@ module ax_conn_manager
   end
 
   // Follow each pathway from its source
+  // A destination sends dwords only once it has accepted, so its first
+  // dword counts as the ACCEPT.
   always_comb begin
     for (int s = 0; s < PHYS; s++) begin
-      destination_accept[s] = |(path[s] & event_accept);
+      destination_accept[s] = |(path[s] & (event_accept | data_seen));
       destination_reject[s] = |(path[s] & event_reject);
       close_source_next[s] = close_source[s] || event_close[s];
       close_destination_next[s] = close_destination[s] || |(path[s] & event_close);
@@ -392,6 +404,30 @@ module ax_conn_manager
     end
   end
 
+  // Reject a waiting request whose port has no usable phy left
+  // The reject waits for the second microsecond tick without a usable phy,
+  // so that a phy that is down for less than a microsecond, as when it comes
+  // back at a new rate, is judged by the state it returns in. The reject is
+  // registered and skips the cycle after a scan that ends on the request, so
+  // that no grant or pathway blocked reject falls in the same cycle.
+  always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
+    if (!fab_rst_n_sync) begin
+      unreachable_tick <= '0;
+      unreachable_q <= '0;
+    end else begin
+      for (int p = 0; p < PHYS; p++) begin
+        unreachable_tick[p] <= no_usable_phy[p] && (unreachable_tick[p] || us_tick);
+        unreachable_q[p] <= no_usable_phy[p] && unreachable_tick[p] && us_tick && !((done_arbitration || done_recovery) && best_onehot[p]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PHYS; p++) begin
+      unreachable_reject[p] = unreachable_q[p] && is_waiting[p];
+    end
+  end
+
   // Give at most one response per phy as source
   // No two responses of a phy fall in the same cycle, so their order only
   // shapes the logic.
@@ -432,6 +468,11 @@ module ax_conn_manager
         source_code[p] = RESP_REJECT_PATHWAY_BLOCKED;
         terminate[p] = 1'b1;
       end
+      if (unreachable_reject[p]) begin
+        source_valid[p] = 1'b1;
+        source_code[p] = no_ready_phy[p] ? RESP_REJECT_NO_DESTINATION : RESP_REJECT_RATE;
+        terminate[p] = 1'b1;
+      end
     end
   end
 
@@ -440,7 +481,7 @@ module ax_conn_manager
     for (int p = 0; p < PHYS; p++) begin
       request_start[p] = state[p] == STATE_IDLE && phy_up[p] && req_pending[p] && !ack_wait[p];
       route_ok[p] = result_here[p] && result_verdict == ROUTE_OK;
-      awt_count[p] = us_tick && awt[p] != 15'h7fff && (state[p] == STATE_LOOKUP || state[p] == STATE_ROUTE || state[p] == STATE_WAIT);
+      awt_count[p] = us_tick && awt[p] != 15'h7fff && (state[p] == STATE_LOOKUP && !dest_partial[p] || state[p] == STATE_ROUTE || state[p] == STATE_WAIT);
       state_next[p] = state[p];
       case (state[p])
         STATE_IDLE: begin
@@ -463,7 +504,7 @@ module ax_conn_manager
           end
         end
         STATE_WAIT: begin
-          if (!req_pending[p] || recovery_reject[p]) begin
+          if (!req_pending[p] || recovery_reject[p] || unreachable_reject[p]) begin
             state_next[p] = STATE_IDLE;
           end else if (grant_commit[p]) begin
             state_next[p] = STATE_PARTIAL;
@@ -537,7 +578,9 @@ module ax_conn_manager
   end
 
   // Count AWT while the request waits, saturating at 7FFFh
-  // A received AWT at or above 8000h starts the count saturated.
+  // A received AWT at or above 8000h starts the count saturated. The count
+  // stops while a collision waits for its verdict, which compares the AWT
+  // that the OPEN carried.
   always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
     if (!fab_rst_n_sync) begin
       awt <= '0;
@@ -596,11 +639,14 @@ module ax_conn_manager
     end
   end
 
+  // Keep the idle phys that each eligible vector was taken from
   always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
     if (!fab_rst_n_sync) begin
       eligible <= '0;
+      eligible_idle <= '0;
     end else begin
       eligible <= is_waiting & settled & has_idle & ~port_unsettled;
+      eligible_idle <= idle_before;
     end
   end
 
@@ -666,9 +712,13 @@ module ax_conn_manager
   always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
     if (!fab_rst_n_sync) begin
       rotate_start <= 4'd0;
+      scan_idle <= '0;
       collision_source_onehot <= '0;
       collision_phy_onehot <= '0;
     end else begin
+      if (!scan_busy) begin
+        scan_idle <= eligible_idle;
+      end
       if (start_arbitration) begin
         for (int p = 0; p < PHYS; p++) begin
           if (first_eligible[p]) begin
@@ -706,11 +756,18 @@ module ax_conn_manager
   );
 
   // Hold the winner and the phys it could use
+  // A phy that was not idle in the vector the scan's requests were chosen
+  // from goes to the winner only if every request that can use it was in
+  // the scan. A 3.0 Gbps phy therefore needs a 3.0 Gbps phy of the port in
+  // that vector, or a 1.5 Gbps winner could take it from a waiting 3.0 Gbps
+  // request of higher priority.
   always_comb begin
     for (int p = 0; p < PHYS; p++) begin
       best_onehot[p] = best_phy == 4'(p);
     end
+    scan_fast = |(dest_mask[best_phy] & scan_idle & link_rate_q);
     winner_usable = dest_mask[best_phy] & link_ready_q & (link_rate_q | {PHYS{!rate_3g[best_phy]}});
+    winner_usable = winner_usable & (scan_idle | ~link_rate_q | {PHYS{scan_fast}});
   end
 
   always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
@@ -740,6 +797,8 @@ module ax_conn_manager
     .search_request(search_request),
     .on_cycle(on_cycle),
     .search_clean(search_clean),
+    .no_usable_phy(no_usable_phy),
+    .no_ready_phy(no_ready_phy),
     .recovery_start(start_recovery),
     .recovery_done(recovery_finished),
     .recovery_reject(recovery_any)
@@ -748,8 +807,11 @@ module ax_conn_manager
   // Count the quiet time after a pathway ends
   // A link layer that has not yet seen the ending response may still present
   // dwords and events of the old pathway, so the phy drops them and is not
-  // chosen as a destination meanwhile. A request on the phy ends the quiet
-  // time, because its link layer presents an OPEN only after that response.
+  // chosen as a destination meanwhile. A request made after the end stops
+  // the quiet time, because its link layer presents an OPEN only after that
+  // response. A request that the phy made before the end (a collision) is
+  // not looked up until the quiet time is over, so that no late event of
+  // the old pathway reaches its own.
   localparam logic [5:0] QUIET_CYCLES = 6'd32;
 
   always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
@@ -757,10 +819,10 @@ module ax_conn_manager
       quiet_count <= '0;
     end else begin
       for (int p = 0; p < PHYS; p++) begin
-        if (request_start[p] || state[p] == STATE_LOOKUP || state[p] == STATE_ROUTE || state[p] == STATE_WAIT) begin
-          quiet_count[p] <= '0;
-        end else if (path_end[p] || destination_end[p]) begin
+        if (path_end[p] || destination_end[p]) begin
           quiet_count[p] <= QUIET_CYCLES;
+        end else if (request_start[p]) begin
+          quiet_count[p] <= '0;
         end else if (quiet[p]) begin
           quiet_count[p] <= quiet_count[p] - 6'd1;
         end
@@ -789,18 +851,15 @@ module ax_conn_manager
     end
   end
 
-  // Hold the destination's dwords until the ACCEPT is taken, and flush
-  // The response and egress buffers cross with equal latency. Released in
-  // the cycle after the ACCEPT, the first dword enters the source's egress
-  // buffer no earlier than OPEN_ACCEPT enters its response buffer.
-  // The ingress of a phy outside a live pathway is flushed, so that stray
-  // dwords never reach a later partner. The hold, the flush and the forward
-  // start are registered in the port units, because they steer the head
-  // that goes on to the crossbar in the same cycle. Only their next values
-  // leave the manager.
+  // Flush the ingress outside a live pathway
+  // Stray dwords never reach a later partner that way. A destination's
+  // dwords are never held, because its ingress has no entry to spare. The
+  // source's port gives OPEN_ACCEPT with the first of them. The flush and
+  // the forward start are registered in the port units, because they steer
+  // the head that goes on to the crossbar in the same cycle. Only their
+  // next values leave the manager.
   always_comb begin
     for (int p = 0; p < PHYS; p++) begin
-      ingress_hold_next[p] = |(source_of[p] & is_partial & ~destination_accept);
       forward_start_next[p] = granted[p] && routing[p];
       ingress_flush_next[p] = !(routing[p] || carrying[p]);
     end

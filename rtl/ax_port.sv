@@ -46,7 +46,6 @@ module ax_port
   input  logic [15:0]   forward_awt,
   output logic          forward_busy,
   input  logic          ingress_flush_next,
-  input  logic          ingress_hold_next,
   output logic          egress_full,
   output logic          egress_empty,
   input  logic          egress_write,
@@ -95,6 +94,8 @@ module ax_port
   end
 
   // Hold the link state for the fabric
+  // The rate bit is held as ready at 3.0 Gbps, so that a phy that comes
+  // back at a lower rate raises only its ready bit.
   always_ff @(posedge clk_link or negedge link_all_rst_n) begin
     if (!link_all_rst_n) begin
       link_ready_q <= 1'b0;
@@ -104,7 +105,7 @@ module ax_port
       link_rate_q <= 1'b0;
     end else begin
       link_ready_q <= link_ready;
-      link_rate_q <= link_rate;
+      link_rate_q <= link_ready & link_rate;
     end
   end
 
@@ -288,7 +289,6 @@ module ax_port
   logic        flushing;
   logic        forward_start;
   logic        ingress_flush;
-  logic        ingress_hold;
 
   // Register the manager's controls for the head
   // The manager sends their next values, so that the head for the crossbar
@@ -297,11 +297,9 @@ module ax_port
     if (!fab_rst_n) begin
       forward_start <= 1'b0;
       ingress_flush <= 1'b0;
-      ingress_hold <= 1'b0;
     end else begin
       forward_start <= forward_start_next;
       ingress_flush <= ingress_flush_next;
-      ingress_hold <= ingress_hold_next;
     end
   end
 
@@ -421,11 +419,8 @@ module ax_port
     end
   end
 
-  logic head_present;
-
   // Select the head, holding the ingress back while a forward starts
-  assign head_present = (forward_active_q & ~ingress_flush) | (~ingress_empty & ~flushing & ~forward_start);
-  assign head_valid = head_present & ~ingress_hold;
+  assign head_valid = (forward_active_q & ~ingress_flush) | (~ingress_empty & ~flushing & ~forward_start);
   assign head_data = forward_active_q ? {2'b10, forward_dword} : {1'b0, ingress_data};
   assign ingress_read = (head_read & ~forward_active_q) | flushing;
 
@@ -475,7 +470,7 @@ module ax_port
       head_valid_q <= 1'b0;
       egress_empty <= 1'b1;
     end else begin
-      head_valid_q <= head_present;
+      head_valid_q <= head_valid;
       egress_empty <= egress_empty_now;
     end
   end
@@ -525,9 +520,8 @@ module ax_port
   // Write events one cycle after the dwords they follow, because the
   // event and ingress pointers pass separate synchronizers and may resolve
   // one fabric cycle apart. ACCEPT is written at once instead, so that it
-  // leads the dwords presented after it by a link cycle and OPEN_ACCEPT
-  // can reach the source first. A link layer gives no other event in the
-  // cycle before an ACCEPT.
+  // leads the dwords presented after it by a link cycle. A link layer gives
+  // no other event in the cycle before an ACCEPT.
   assign event_word = (rx_event_q == EVENT_ACCEPT) ? rx_event_q : event_delay_q;
   assign event_write = link_accept & (event_word != EVENT_NONE) & (event_word <= EVENT_BREAK);
 
@@ -564,6 +558,9 @@ module ax_port
   logic       source_active_q;
   logic       destination_active_q;
   logic       abort_pending_q;
+  logic       accept_due_q;
+  logic       accept_now;
+  logic       resp_drop;
   logic       resp_valid_q;
   logic [3:0] resp_q;
 
@@ -592,8 +589,16 @@ module ax_port
     .rd_data      (resp_word)
   );
 
+  // Give OPEN_ACCEPT with the destination's first dword
+  // A destination sends frames only after OPEN_ACCEPT, so its first dword
+  // stands for the acceptance. Taking it here, in the cycle in which the
+  // dword leaves, keeps the order whatever the two synchronizers resolve.
+  // The response buffer waits for that cycle, and the fabric's own
+  // OPEN_ACCEPT for the pathway is dropped when it follows.
   assign abort_now = link_active & abort_pending_q;
-  assign resp_read = ~resp_empty & ~abort_now;
+  assign accept_now = accept_due_q & egress_read & ~egress_word[33];
+  assign resp_drop = (resp_word == RESP_OPEN_ACCEPT) & ~accept_due_q;
+  assign resp_read = ~resp_empty & ~abort_now & ~accept_now;
 
   // Register the response, zero while not valid
   always_ff @(posedge clk_link or negedge link_rst_n) begin
@@ -601,10 +606,12 @@ module ax_port
       resp_valid_q <= 1'b0;
       resp_q <= RESP_NONE;
     end else begin
-      resp_valid_q <= abort_now | resp_read;
+      resp_valid_q <= abort_now | accept_now | resp_read & ~resp_drop;
       if (abort_now) begin
         resp_q <= RESP_ABORTED;
-      end else if (resp_read) begin
+      end else if (accept_now) begin
+        resp_q <= RESP_OPEN_ACCEPT;
+      end else if (resp_read & ~resp_drop) begin
         resp_q <= resp_word;
       end else begin
         resp_q <= RESP_NONE;
@@ -617,19 +624,27 @@ module ax_port
 
   // Track what the link layer has open
   // A fabric reset loses the fabric's record, so the link side keeps its
-  // own and answers ABORTED for it once the fabric is back.
+  // own and answers ABORTED for it once the fabric is back. OPEN_ACCEPT is
+  // due from ARB_WON to the next response.
   always_ff @(posedge clk_link or negedge link_rst_n) begin
     if (!link_rst_n) begin
       source_active_q <= 1'b0;
       destination_active_q <= 1'b0;
       abort_pending_q <= 1'b0;
+      accept_due_q <= 1'b0;
     end else if (!link_enable) begin
       source_active_q <= 1'b0;
       destination_active_q <= 1'b0;
       abort_pending_q <= abort_pending_q | source_active_q | destination_active_q;
+      accept_due_q <= 1'b0;
     end else begin
       if (abort_now) begin
         abort_pending_q <= 1'b0;
+      end
+      if (abort_now || accept_now) begin
+        accept_due_q <= 1'b0;
+      end else if (resp_read) begin
+        accept_due_q <= resp_word == RESP_ARB_WON;
       end
       if (resp_read) begin
         case (resp_word)
@@ -658,6 +673,9 @@ module ax_port
   end
 
   // Bring the link state across
+  // The two bits resolve independently, and the phy counts as 3.0 Gbps only
+  // while both are set. No mix of old and new bits then shows a ready phy
+  // above its real rate.
   logic link_ready_seen;
   logic link_rate_seen;
 
@@ -669,7 +687,7 @@ module ax_port
   );
 
   assign link_ready_sync = link_ready_seen & fab_active;
-  assign link_rate_sync = link_rate_seen & fab_active;
+  assign link_rate_sync = link_rate_seen & link_ready_seen & fab_active;
 
   logic bcast_in_empty;
 

@@ -113,25 +113,28 @@ module ax_route_lookup
     if (!fab_rst_n_sync) begin
       e_lookup_q <= 1'b0;
       e_write_q <= 1'b0;
-      e_word_q <= '0;
-      e_set_q <= '0;
-      e_index_q <= '0;
       e_rate_valid_q <= 1'b0;
       e_rate_3g_q <= 1'b0;
     end else begin
       e_lookup_q <= ~table_write_valid & (|request_first);
       e_write_q <= table_write_valid;
-      if (table_write_valid) begin
-        e_word_q <= table_write_data;
-        e_set_q <= table_write_set;
-        e_index_q <= table_write_way;
-      end else begin
-        e_word_q <= selected_address;
-        e_set_q <= selected_address[7:0];
-        e_index_q <= selected_phy;
-      end
       e_rate_valid_q <= (selected_rate == RATE_1G5) | (selected_rate == RATE_3G);
       e_rate_3g_q <= selected_rate == RATE_3G;
+    end
+  end
+
+  // Capture the table word, set and way without a reset
+  // They feed the macros' address and data registers in A, which must
+  // change only at clock edges.
+  always_ff @(posedge clk_fab) begin
+    if (table_write_valid) begin
+      e_word_q <= table_write_data;
+      e_set_q <= table_write_set;
+      e_index_q <= table_write_way;
+    end else begin
+      e_word_q <= selected_address;
+      e_set_q <= selected_address[7:0];
+      e_index_q <= selected_phy;
     end
   end
 
@@ -174,35 +177,48 @@ module ax_route_lookup
     end
   end
 
-  // Register the table address beside the macros
+  // Register the lookup state
   always_ff @(posedge clk_fab or negedge fab_rst_n_sync) begin
     if (!fab_rst_n_sync) begin
-      a_lookup_q <= 1'b0;
       a_write_q <= 1'b0;
-      a_way_select_q <= '0;
-      a_set_q <= '0;
-      a_word_q <= '0;
       a_phy_q <= '0;
       a_source_port_q <= '0;
       a_attached_q <= '0;
       a_rate_valid_q <= 1'b0;
       a_rate_3g_q <= 1'b0;
-      a_table_enable_q <= 1'b0;
     end else begin
-      a_lookup_q <= e_lookup_q;
       a_write_q <= e_write_q;
-      for (int way = 0; way < ROUTE_WAYS; way++) begin
-        a_way_select_q[way] <= e_write_q & (e_index_q == 4'(way));
-      end
-      a_set_q <= e_set_q;
-      a_word_q <= e_word_q;
       a_phy_q <= e_index_q;
       a_source_port_q <= port_map[e_index_q];
       a_attached_q <= attached_match;
       a_rate_valid_q <= e_rate_valid_q;
       a_rate_3g_q <= e_rate_3g_q;
+    end
+  end
+
+  // Register the table address beside the macros
+  // clk_fab keeps clocking the macros through a fabric reset, so their pins
+  // must change only at clock edges. The enables clear synchronously, and
+  // the set and word, like their sources in E, keep their values when the
+  // reset is asserted. A write that the reset catches here still goes to its
+  // own set and way, and one caught in E is cleared here an edge later.
+  always_ff @(posedge clk_fab) begin
+    if (!fab_rst_n_sync) begin
+      a_lookup_q <= 1'b0;
+      a_way_select_q <= '0;
+      a_table_enable_q <= 1'b0;
+    end else begin
+      a_lookup_q <= e_lookup_q;
+      for (int way = 0; way < ROUTE_WAYS; way++) begin
+        a_way_select_q[way] <= e_write_q & (e_index_q == 4'(way));
+      end
       a_table_enable_q <= route_enable;
     end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    a_set_q <= e_set_q;
+    a_word_q <= e_word_q;
   end
 
   // Stage S
