@@ -74,8 +74,15 @@ Outputs are registered. While ``tx_valid`` is low, ``tx_dword`` and
 ``bcast_out_valid`` is low, ``bcast_out_type`` is 0.
 
 ``link_ready`` and ``link_rate`` are static while the phy carries a request or
-a pathway. A phy whose ``link_ready`` is low is never chosen as a destination,
-its attached address never matches, and its inputs are ignored.
+a pathway. On an idle phy they may change on the same edge or in either
+order. ``link_rate`` counts only while ``link_ready`` is set, and while a
+change crosses into the fabric the block sees a phy at its old state, at its
+new one, or down or at 1.5 Gbps for a moment, but never above its real
+rate. In 1.5 Gbps mode every phy reports ``link_rate`` 0. A phy whose
+``link_ready`` is low is not chosen as a destination, its attached address
+never matches, and its inputs are ignored. A phy whose ``link_ready`` fell
+less than 9 link cycles before the source receives ARB_WON can still be
+chosen, and its pathway then ends with CLOSED to both phys.
 
 Events (``event``)
 ~~~~~~~~~~~~~~~~~~
@@ -92,20 +99,22 @@ Code  Name       Meaning
 ===== ========== ==================================================================
 
 A phy gives ACCEPT or REJECT only as the destination of a forwarded OPEN, and
-CLOSE or BREAK only while it is in a pathway. A phy gives no event in the
-link cycle before an ACCEPT. It gives at most one event of
-each kind for one pathway. An event is given in the same link cycle as the
-last dword that it follows (the CLOSE primitive, for example), or later.
-After CLOSE, every dword that was presented in or before that cycle is
-delivered ahead of the teardown. BREAK and REJECT end the pathway without a
-drain. A dword of the pathway that either phy presents three or more link
-cycles after the cycle of the BREAK or REJECT is never delivered. A dword
-presented earlier that has not yet crossed may be delivered or discarded,
-and you must not rely on how many of them cross. The event and the dwords
-reach the fabric through separate synchronizers, so the last dword that
-crosses depends on the phase of the clocks and changes by one from one
-pathway to the next. Dwords presented on a phy that is in no pathway are
-discarded too.
+CLOSE or BREAK only while it is in a pathway. A source gives CLOSE only after
+OPEN_ACCEPT. A phy gives no event in the link cycle before an ACCEPT. It gives
+at most one event of each kind for one pathway. An event is given in the same
+link cycle as the last dword that it follows (the CLOSE primitive, for
+example), or later. After CLOSE, every dword that was presented in or before
+that cycle is delivered ahead of the teardown. BREAK and REJECT end the
+pathway without a drain. A dword of the pathway that either phy presents one
+or more link cycles before a BREAK, or that the source presents that long
+before a REJECT, is always delivered, or two or more in a paced connection
+(see Rate matching). One presented three or more link cycles after the cycle
+of the BREAK or REJECT is never delivered. A dword presented in between may be
+delivered or discarded, and you must not rely on how many of them cross. The
+event and the dwords reach the fabric through separate synchronizers, so the
+last dword that crosses depends on the phase of the clocks and changes by one
+from one pathway to the next. Dwords presented on a phy that is in no pathway
+are discarded too.
 
 Responses (``resp``)
 ~~~~~~~~~~~~~~~~~~~~
@@ -116,9 +125,11 @@ Code   Name                     Given to, and when
 1      ARB_WON                  Source. The OPEN was forwarded on a destination phy (partial pathway)
 2      ARB_LOST                 A phy that received an OPEN while a forwarded OPEN of higher priority
                                 was going out on it. Its own request is dropped
-3      REJECT_NO_DESTINATION    Source. No route, or a miss from a phy of the subtractive port
+3      REJECT_NO_DESTINATION    Source. No route, a miss from a phy of the subtractive port, or no
+                                ready phy left in the destination port while the request waits
 4      REJECT_BAD_DESTINATION   Source. The route leads back to the source's own port
-5      REJECT_RATE              Source. No phy of the destination port supports the connection rate
+5      REJECT_RATE              Source. No ready phy of the destination port supports the connection
+                                rate, at lookup or while the request waits
 6      REJECT_PATHWAY_BLOCKED   Source. The OPEN was chosen to break a pathway blockage
 7      BACKOFF_RETRY            Source. An OPEN of higher priority arrived on the destination phy
 8      BACKOFF_REVERSE_PATH     Source. As 7, and that OPEN is addressed to this source
@@ -132,21 +143,29 @@ Code   Name                     Given to, and when
 A request ends with exactly one terminating response to its source: a reject
 (3 to 6), ARB_LOST, a backoff (7, 8), OPEN_REJECT, CLOSED or ABORTED. The
 destination phy of a pathway receives CLOSED (or ABORTED) when that pathway
-ends, whatever the reason. Responses and tx dwords of one phy reach the link layer in the order in
-which the block issued them. A terminating response is given only after
-every dword of the pathway that is still to be delivered to that phy has
-left on ``tx_dword``, and ARB_LOST only after the forwarded OPEN that caused
-it has left on ``tx_dword``. On ACCEPT, OPEN_ACCEPT reaches the source no
-later than the first dword that the destination presented after its ACCEPT,
-and may come in the same link cycle.
+ends, whatever the reason. Responses and tx dwords of one phy reach the link
+layer in the order in which the block issued them. A terminating response is
+given only after every dword of the pathway that is still to be delivered to
+that phy has left on ``tx_dword``, and ARB_LOST only after the forwarded OPEN
+that caused it has left on ``tx_dword``. OPEN_ACCEPT reaches the
+source no later than the first dword that the destination presented after the
+forwarded OPEN, and may come in the same link cycle. A pathway that ends
+before its forwarded OPEN has left gives the destination CLOSED after whatever
+part of the OPEN went out. A link layer that saw none of that OPEN takes a
+CLOSED that comes while it has no request, or before its own request has
+received ARB_WON, as the end of such a pathway, because a source always
+receives ARB_WON before CLOSED.
 
-After its terminating response a phy is idle, and its link layer may present
-a new OPEN in the next cycle. Once the link layer has seen the terminating
+After its terminating response a phy is idle, and its link layer may present a
+new OPEN in the next cycle. Once the link layer has seen the terminating
 response it presents nothing more of the old pathway. For a quiet time of 32
-fabric cycles after a phy's pathway ends, the block drops rx dwords and
-events on that phy and does not choose it as a destination, so that nothing
-of the old pathway can reach a new one. An OPEN is still taken during the
-quiet time, and a new OPEN ends it.
+fabric cycles after a phy's pathway ends, the block drops rx dwords and events
+on that phy and does not choose it as a destination, so that nothing of the
+old pathway can reach a new one. The quiet time starts when the block issues
+the phy's terminating response, or CLOSED to the destination. An OPEN is still
+taken during the quiet time, and a new OPEN ends it. An OPEN that the phy
+presented before its pathway ended (a collision) is routed only after the
+quiet time, so a late BREAK of the old pathway never ends the new one.
 
 Connection sequence
 ~~~~~~~~~~~~~~~~~~~
@@ -160,7 +179,8 @@ Connection sequence
    forwarded OPEN that it has not answered (a collision).
 2. The block routes the destination SAS address, arbitrates, and either
    answers with a reject (3 to 5) or waits until a usable phy of the
-   destination port is idle.
+   destination port is idle. A waiting request can still be rejected when
+   its destination port loses its usable phys (see Route lookup).
 3. When it wins, the source receives ARB_WON and the seven dwords of the body
    go out on the destination phy with ``tx_valid`` and ``tx_open`` high. The
    arbitration wait time field (bytes 22 and 23) holds the current AWT. Every
@@ -174,9 +194,11 @@ Connection sequence
    OPEN_ACCEPT always meets this limit. The limit is measured at the 3.0
    Gbps clocks (``make arb-stream``), and a deeper ingress buffer that
    removes it is not built into this layout.
-5. The destination's link layer reports ACCEPT or REJECT. The source then
-   receives OPEN_ACCEPT, or OPEN_REJECT followed by nothing (the destination
-   receives CLOSED).
+5. The destination's link layer reports ACCEPT or REJECT. A dword that it
+   presents after the forwarded OPEN counts as ACCEPT, and an ACCEPT given
+   after that dword is ignored. A destination must not report REJECT once
+   it has presented a dword. The source then receives OPEN_ACCEPT, or
+   OPEN_REJECT followed by nothing (the destination receives CLOSED).
 6. The connection ends when both phys have reported CLOSE, or either has
    reported BREAK. Both then receive CLOSED.
 
@@ -216,91 +238,113 @@ decides:
 4. Connection rate not 8h or 9h, or above the link rate of every ready phy of
    the port: REJECT_RATE.
 
-Otherwise the request waits for arbitration.
+Otherwise the request waits for arbitration. Rules 3 and 4 are applied
+again while it waits. Once no phy of the port has been ready at a rate
+usable for the request for 1 to 2 us, the request receives
+REJECT_NO_DESTINATION if no phy of the port has ``link_ready`` set, or else
+REJECT_RATE. A phy that is down for less than 1 us, as when it comes back at
+a new rate, is judged by the state in which it comes back.
 
 Arbitration
 ~~~~~~~~~~~
 
 A phy is usable for a request when it belongs to the destination port, has
 ``link_ready`` set, has a link rate at least the connection rate, and is
-idle (no request of its own, no pathway). Whenever a usable phy is idle, the
-waiting requests for that port compete. The winner has the largest AWT, then
-the largest source SAS address, then the lowest source phy number. It takes
-the lowest-numbered usable idle phy. The AWT of a waiting request starts at
-the received value and counts one per microsecond of waiting, saturating at
-7FFFh.
+idle (no request of its own, no pathway). Waiting requests are served in
+priority order, and each takes the lowest-numbered idle phy that is usable
+for it. Priority goes to the largest AWT, then the largest source SAS
+address, then the lowest source phy number. An arbitration compares the
+requests that had a usable idle phy when it started. A 3.0 Gbps phy that
+becomes idle during an arbitration that started with no 3.0 Gbps phy of the
+port idle is left for the next arbitration. The AWT of a waiting request
+starts at the received value and counts one per microsecond of waiting,
+saturating at 7FFFh. A received AWT above 7FFFh is taken as 7FFFh. Across a
+rate change one count can take from 0.5 to 2 us.
 
 Collisions on a destination phy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 If a phy that is the destination of a forwarded, not yet accepted OPEN (i)
 receives an OPEN of its own (k), the two are compared by AWT and then source
-SAS address. The AWT of i is the value with which it was forwarded. If k is strictly greater, pathway i ends: its source receives
-BACKOFF_REVERSE_PATH when k's destination address equals i's source address,
-else BACKOFF_RETRY, and the phy receives CLOSED. k then proceeds as a new
-request. Otherwise the phy receives ARB_LOST and k is dropped. After presenting k,
-the link layer waits for the block's verdict (ARB_LOST, or CLOSED for the
-forwarded pathway) before it answers i. An OPEN received on the destination
-of an accepted connection is held until that connection ends.
+SAS address. The AWT of i is the value with which it was forwarded, and the
+AWT of k is the value it carries. If k is strictly greater, pathway i ends:
+its source receives BACKOFF_REVERSE_PATH when k's destination address equals
+i's source address, else BACKOFF_RETRY, and the phy receives CLOSED. k then
+proceeds as a new request. Otherwise the phy receives ARB_LOST and k is
+dropped. After presenting k, the link layer waits for the block's verdict
+(ARB_LOST, or CLOSED for the forwarded pathway) before it answers i. The
+verdict comes once the forwarded OPEN and every dword forwarded to the phy
+so far have left on ``tx_dword``, so it waits for as long as the source of i
+streams. A BREAK
+before the verdict ends pathway i with CLOSED, and k goes on as a new request.
+If the verdict was taken first, k gets ARB_LOST. An OPEN received on the
+destination of an accepted connection is held until that connection ends.
 
 Pathway blockage
 ~~~~~~~~~~~~~~~~
 
 A phy is held by a partial pathway (forwarded, not yet accepted) or by a
-waiting request that it received itself. A waiting request is a candidate
-once every usable phy of its destination port is so held and the request
-has waited the partial pathway timeout (``PPT``) since that became true.
-Without the second kind of holder, two requests that wait for each other's
-phy (drive 0 opening drive 1 while drive 1 opens drive 0) would wait for
-ever. The wait-for matrix has a bit (i, j) for a waiting candidate i and a
+waiting request that it received itself. A waiting request becomes a candidate
+once every usable phy of its destination port is so held and the partial
+pathway timeout (``PPT``) has passed. Here a usable phy is one of the port,
+ready and fast enough, held or not. The timeout counts whole microseconds, so
+a request becomes a candidate between PPT and PPT + 1 us after its port is
+held. Without the second kind of holder, two requests that wait for each
+other's phy (drive 0 opening drive 1 while drive 1 opens drive 0) would wait
+for ever. The wait-for matrix has a bit (i, j) for a waiting candidate i and a
 holder j of a phy of i's destination port, and a bit (j, k) for a partial
 pathway j whose outbound phy belongs to the port that received the waiting
-candidate k. A waiting holder j is itself a node whose bits are those of a
-waiting request. A cycle through the matrix is a blockage. The
-candidate on a cycle with the lowest pathway recovery priority (pathway
-blocked count, then source SAS address, then the higher phy number) receives
-REJECT_PATHWAY_BLOCKED. One request is rejected
-per search, the lowest among the candidates on any cycle. Every reject for
-pathway blocked restarts the timeout of every other candidate, so the
-devices get a whole timeout to recover before the next reject. A search
-during which a phy with a bit in its matrix changed state (an accept, a
-reject, a teardown) gives no reject and starts again, so an OPEN that is
-accepted during the search never causes one.
+candidate k. A waiting holder has bits only once it is a candidate itself, and
+a request that becomes a candidate during a search waits for the next one. A
+cycle through the matrix is a blockage. The candidate on a cycle with the
+lowest pathway recovery priority (pathway blocked count, then source SAS
+address, then the higher phy number) receives REJECT_PATHWAY_BLOCKED. One
+request is rejected per search, the lowest among the candidates on any cycle.
+Every reject for pathway blocked restarts the timeout of every other
+candidate, so the devices get a whole timeout to recover before the next
+reject. A search during which a phy with a bit in its matrix changed state (an
+accept, a reject, a teardown) gives no reject and starts again, so an OPEN
+that is accepted during the search never causes one. A reject can still reach
+the source up to 9 link cycles after an ACCEPT that broke the cycle.
 
 Rate matching
 ~~~~~~~~~~~~~
 
 A connection at 1.5 Gbps on a phy whose link rate is 3.0 Gbps presents a tx
 dword on every other link cycle, with ``tx_valid`` low in between. The link
-layer inserts ALIGN there. The link layer presents rx dwords of such a
-connection at most every other cycle.
+layer inserts ALIGN there. The forwarded OPEN is paced like the dwords
+after it. The link layer presents rx dwords of such a connection at most
+every other cycle.
 
 Broadcasts
 ~~~~~~~~~~
 
 A broadcast received on phy N goes out on every ready phy whose port number
-differs from phy N's. Broadcasts of one type that are waiting for one phy are
-merged, so a phy sends each type at most once for any number received while
-it waits. Broadcasts are independent of pathways and are sent during a
-connection too.
+differs from phy N's. A phy counts as ready as the fabric sees ``link_ready``,
+up to 3 link cycles after it changes. Broadcasts of one type that are waiting
+for one phy are merged, so a phy sends each type at most once for any number
+received while it waits. Broadcasts are independent of pathways and are sent
+during a connection too.
 
 APB registers
 -------------
 
 The APB slave follows AMBA APB with ``apb_ready`` and ``apb_slverr``.
 ``apb_addr`` has 12 bits and data is 32 bits. Registers marked *pclk* answer
-without wait states. Registers marked *fabric* are held in the fabric domain,
-so an access waits until the fabric has performed it. An access to a fabric
-register while the fabric is in reset ends at once with ``apb_slverr``. An
-access that a fabric reset cuts off ends with ``apb_slverr``, and a write is
-answered without error only after the fabric has performed it. An unmapped
-address ends with ``apb_slverr`` after the round trip to the fabric.
-``apb_addr[1:0]`` is ignored. Writes to ID and RATE_STATUS are ignored
-without error, and a read of TABLE_CMD returns 0. For up to 8 ``pclk`` cycles
-after a fabric or APB reset ends, the channel to the fabric is still closed
-and a fabric register access ends with ``apb_slverr``. An access that a
-reset cut off may still have been performed by the fabric, so firmware must
-repeat it.
+without wait states, except in the first four ``pclk`` cycles after
+``apb_rst_n`` is released, when an access waits until the slave leaves reset.
+Registers marked *fabric* are held in the fabric domain, so an access waits
+until the fabric has performed it. From 3 ``pclk`` cycles after ``fab_rst_n``
+is asserted until the fabric leaves reset, an access to a fabric register ends
+without wait states with ``apb_slverr``. An access that a fabric reset cuts
+off ends with ``apb_slverr``, and a write is answered without error only after
+the fabric has performed it. An unmapped address ends with ``apb_slverr``
+after the round trip to the fabric. ``apb_addr[1:0]`` is ignored. Writes to ID
+and RATE_STATUS are ignored without error, and a read of TABLE_CMD returns 0.
+Bits not listed read as 0 and ignore writes. For up to 8 ``pclk`` cycles after
+a fabric or APB reset ends, the channel to the fabric is still closed and a
+fabric register access ends with ``apb_slverr``. An access that a reset cut
+off may still have been performed by the fabric, so firmware must repeat it.
 
 ====== ================= ====== ====== ========= ===================================================
 Offset Name              Domain Access Reset     Fields
@@ -322,16 +366,16 @@ Offset Name              Domain Access Reset     Fields
                                                  TABLE_DATA in that entry
 ====== ================= ====== ====== ========= ===================================================
 
-A write to RATE that changes the selection starts the rate change. A write
-to RATE while RATE_STATUS.busy is set is ignored and ends with
-``apb_slverr``. A TABLE_CMD write to a way at or above ``ROUTE_WAYS`` ends
-with ``apb_slverr``. The route table has no reset and comes up unknown, so
-you must write every entry before you set ROUTE_CTRL.enable. Change
-PORT_MAP, ATTACHED and ROUTE_CTRL only while the phys concerned are idle.
-An attached address takes two writes, and a lookup between them compares
-the half-written address. To change the address of a phy that other phys
-may still open, clear its ATTACHED_VALID bit, write ATTACHED_LO and
-ATTACHED_HI, and then set the bit again.
+A write to RATE that changes the selection starts the rate change. Busy is set
+from the answer of the write that starts a change. A write to RATE while
+RATE_STATUS.busy is set is ignored and ends with ``apb_slverr``. A TABLE_CMD
+write to a way at or above ``ROUTE_WAYS`` ends with ``apb_slverr``. The route
+table has no reset and comes up unknown, so you must write every entry before
+you set ROUTE_CTRL.enable. Change PORT_MAP, ATTACHED and ROUTE_CTRL only while
+the phys concerned are idle. An attached address takes two writes, and a
+lookup between them compares the half-written address. To change the address
+of a phy that other phys may still open, clear its ATTACHED_VALID bit, write
+ATTACHED_LO and ATTACHED_HI, and then set the bit again.
 
 Ordering on shared resources
 ----------------------------
@@ -391,9 +435,14 @@ dropped whole.
 Reset           Effect
 =============== ==============================================================================
 ``fab_rst_n``   Every request and pathway ends. Each phy that had one receives ABORTED once the
-                fabric is released. Elastic buffers are flushed. Fabric registers return to
-                their reset values. The route table keeps its contents. While the fabric is in
-                reset, rx dwords, OPENs, events and broadcasts are dropped
+                fabric is released. While ``link_rst_n`` is asserted too, no ABORTED is given.
+                Elastic buffers are flushed. Dwords already in an egress buffer can still
+                leave for up to 4 link cycles after ``fab_rst_n`` is asserted. Fabric
+                registers return to their reset values. The route table keeps its contents.
+                A TABLE_CMD write that the reset cuts off leaves its own entry old or new,
+                and no other entry changes, so you must write that entry again.
+                While the fabric is in reset, rx dwords, OPENs, events and broadcasts are
+                dropped
 ``link_rst_n``  Every request and pathway ends without a response. Elastic buffers and crossing
                 channels are flushed on both sides. Fabric registers keep their values
 ``apb_rst_n``   The APB slave and its channel to the fabric are cleared. The rate selection and a

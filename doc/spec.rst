@@ -130,6 +130,12 @@ C          Tag compare and way select, merged with the attached hit, the subtrac
 The result is registered four cycles after E. The route result limit is five
 fabric cycles after the destination address enters the fabric domain.
 
+The fabric reset clears the registers that drive the macros' enables on a
+clock edge, and the address and data registers, with the E-stage registers
+that load them, have no reset. The macro's clock keeps running during the
+reset, and an asynchronous clear inside its setup window could latch a
+half-cleared address with the write enabled and overwrite another set.
+
 The table index is SAS address bits 7:0 and the tag is bits 63:8. A way's
 64-bit word holds the tag in bits 55:0, valid in bit 56 and the destination
 port in bits 60:57, with bits 63:61 written as zero. An attached-address hit
@@ -161,11 +167,27 @@ equal AWTs. The comparison is pipelined: a registered matrix of pairwise
 priorities is kept up to date, and the winner is the request that beats every
 other request for the same port. The winner takes the lowest-numbered idle
 phy of the port whose link rate is at least the connection rate, so a
-3.0 Gbps connection never lands on a 1.5 Gbps phy.
+3.0 Gbps connection never lands on a 1.5 Gbps phy. A scan compares the
+requests that had a usable idle phy when it started and keeps the idle phys
+of that moment. A phy freed during the scan goes to the winner only if every
+request that can use it was in the scan, so a 3.0 Gbps phy needs a 3.0 Gbps
+phy of the port idle at the start. Otherwise a 1.5 Gbps winner could take it
+from a waiting 3.0 Gbps request of higher priority that eligibility had not
+yet caught up with.
+
+The blockage sweep, which visits one waiting request per cycle, also marks a
+request whose port has no phy ready at a usable rate. After two microsecond
+ticks without one, the request is answered REJECT_NO_DESTINATION when no phy
+of the port is ready, or else REJECT_RATE, as at lookup. A phy that is down
+for less than a microsecond, as when it comes back at a new rate, is judged
+by the state in which it comes back.
 
 **AWT.** The AWT of a waiting request starts at the value received in the
-OPEN and counts once per microsecond, saturating at 7FFFh. The microsecond
-tick counts 142 fabric cycles in 3.0 Gbps mode and 71 in 1.5 Gbps mode.
+OPEN and counts once per microsecond, saturating at 7FFFh. A received AWT
+above 7FFFh is taken as 7FFFh. The microsecond tick counts 142 fabric cycles
+in 3.0 Gbps mode and 71 in 1.5 Gbps mode. Each count is loaded at the tick
+before, in the mode of that moment, so across a rate change one count can
+take from 0.5 to 2 us.
 
 **Collisions.** A phy that is the destination of a forwarded OPEN can
 receive an OPEN from its own device before it answers. The manager compares
@@ -174,7 +196,11 @@ greater. Its winning ends the forwarded pathway with a backoff to the
 pathway's source, a reverse-path backoff when the new OPEN is addressed to
 that source. Otherwise the new OPEN loses arbitration and is dropped, and
 its ARB_LOST is given only after the forwarded OPEN has been written to
-that phy's egress buffer, so the link layer sees them in order.
+that phy's egress buffer, so the link layer sees them in order. The AWT of
+the new OPEN does not count while it waits for the verdict, so the compare
+uses the value that it carried. The verdict waits until the phy's egress
+buffer is empty, which lasts as long as the forwarded pathway's source
+streams.
 
 **Pathway blockage.** Partial pathways can wait on each other in a cycle
 across two expanders, for example when two drives' OPENs are forwarded out of
@@ -222,6 +248,17 @@ and events are dropped and it is not chosen as a destination. The quiet time
 covers the terminating response's crossing, the link layer's reaction and
 the crossing back, so a dword or an ACCEPT of the old pathway that the link
 layer presented before it saw the response never reaches a new pathway.
+An OPEN that the phy received before its pathway ended (a collision OPEN
+that won) is routed only after the quiet time, so that a late BREAK of the
+old pathway is dropped and cannot end the new one.
+
+**Acceptance.** A SAS device sends frames only after OPEN_ACCEPT, so the
+destination's first dword after the forwarded OPEN counts as its ACCEPT. Its
+dwords are forwarded at once, because the ingress buffer has no entry to
+spare for a hold. The source's port unit gives OPEN_ACCEPT in the link cycle
+in which the first of them leaves on ``tx_dword`` and drops the fabric's own
+OPEN_ACCEPT when it follows, so the order holds however the response and
+egress synchronizers resolve.
 Model checking found each of these cases.
 
 **Rate matching.** The manager sets a pace flag for each phy of a
@@ -331,6 +368,12 @@ Each pair of domains therefore has a channel guard:
 
 A receiver therefore never takes a stale toggle or pointer as new, and the
 running domain sees the other domain's reset only through synchronizers.
+
+A phy's link state crosses as two levels formed in the link domain, ready
+and ready at 3.0 Gbps, and the fabric takes a phy as 3.0 Gbps only while both
+are set. Its two synchronizer bits can resolve in different cycles, and any
+mix of old and new bits then shows the phy down or at 1.5 Gbps, never above
+its real rate.
 
 Test
 ----
