@@ -107,6 +107,7 @@ class Phy:
     partner: int | None = None
     accepted: bool = False
     closed: bool = False
+    presented: bool = False
 
 
 @dataclass
@@ -230,14 +231,42 @@ class Expander:
             return RESP_REJECT_NO_DESTINATION, None
         if port == self.port_map[phy]:
             return RESP_REJECT_BAD_DESTINATION, None
+        verdict = self.port_verdict(port, frame.rate)
+        if verdict is not None:
+            return verdict, None
+        return None, port
+
+    def port_verdict(self, port, rate):
+        """Return the reject for a port with no ready phy or none fast enough, else None."""
         ready = [n for n in range(PHYS) if self.port_map[n] == port and self.link_ready[n]]
         if not ready:
-            return RESP_REJECT_NO_DESTINATION, None
-        if frame.rate not in (RATE_1G5, RATE_3G):
-            return RESP_REJECT_RATE, None
-        if frame.rate == RATE_3G and not any(self.link_rate_3g[n] for n in ready):
-            return RESP_REJECT_RATE, None
-        return None, port
+            return RESP_REJECT_NO_DESTINATION
+        if rate not in (RATE_1G5, RATE_3G):
+            return RESP_REJECT_RATE
+        if rate == RATE_3G and not any(self.link_rate_3g[n] for n in ready):
+            return RESP_REJECT_RATE
+        return None
+
+    def set_link(self, phy, ready, rate_3g=None):
+        """Change link_ready and link_rate of a phy, then judge every waiting request again.
+
+        The block answers only after the port has had no usable phy for 1 to 2
+        us. The model answers at once, so give a phy that goes down and comes
+        back at a new rate as one change to the state it comes back in.
+        """
+        self.link_ready[phy] = ready
+        if rate_3g is not None:
+            self.link_rate_3g[phy] = rate_3g
+
+        for n in range(PHYS):
+            entry = self.phys[n]
+            if entry.state != "waiting":
+                continue
+            verdict = self.port_verdict(entry.port, entry.frame.rate)
+            if verdict is not None:
+                self.phys[n] = Phy()
+                self.responses[n].append(verdict)
+        self.settle()
 
     # Requests and arbitration
 
@@ -281,7 +310,10 @@ class Expander:
                              port=port, waited_from=self.now)
 
     def settle(self):
-        """Grant every request that can be granted."""
+        """Grant every request that can be granted, in priority order per port.
+
+        Phys free one at a time here, so no phy becomes idle during an arbitration.
+        """
         granted = True
         while granted:
             granted = False
@@ -325,9 +357,10 @@ class Expander:
             return
         source = phy if entry.state == "source" else entry.partner
         pathway = self.phys[source]
+        if code == EVENT_REJECT and entry.presented:
+            raise ValueError(f"phy {phy} gave REJECT after presenting a dword")
         if code == EVENT_ACCEPT and entry.state == "destination" and not pathway.accepted:
-            pathway.accepted = True
-            self.responses[source].append(RESP_OPEN_ACCEPT)
+            self.accept(source)
         elif code == EVENT_REJECT and entry.state == "destination" and not pathway.accepted:
             self.end(source, RESP_OPEN_REJECT)
         elif code == EVENT_CLOSE and pathway.accepted:
@@ -338,11 +371,23 @@ class Expander:
             self.end(source, RESP_CLOSED)
         self.settle()
 
+    def accept(self, source):
+        self.phys[source].accepted = True
+        self.responses[source].append(RESP_OPEN_ACCEPT)
+
     def dword(self, phy, value):
         """Forward an rx dword to the phy's partner, or drop it outside a pathway."""
         entry = self.phys[phy]
-        if entry.state in ("source", "destination") and self.link_ready[phy]:
-            self.dwords[entry.partner].append(value)
+        if entry.state not in ("source", "destination") or not self.link_ready[phy]:
+            return
+
+        # Take a destination's first dword as its ACCEPT, with OPEN_ACCEPT ahead of the dword
+        if entry.state == "destination":
+            entry.presented = True
+            if not self.phys[entry.partner].accepted:
+                self.accept(entry.partner)
+                self.settle()
+        self.dwords[entry.partner].append(value)
 
     def paced(self, phy):
         """A 1.5 Gbps connection on a 3.0 Gbps link sends every other link cycle."""

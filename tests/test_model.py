@@ -38,8 +38,8 @@ def last(model, phy):
     return model.responses[phy][-1] if model.responses[phy] else None
 
 
-def connect(model, source_phy, source, destination_phy, destination):
-    model.open(source_phy, opening(source, destination))
+def connect(model, source_phy, source, destination_phy, destination, **fields):
+    model.open(source_phy, opening(source, destination, **fields))
     assert last(model, source_phy) == ax.RESP_ARB_WON
     model.event(destination_phy, ax.EVENT_ACCEPT)
     assert last(model, source_phy) == ax.RESP_OPEN_ACCEPT
@@ -149,6 +149,24 @@ def test_verdict_order():
     assert model.route(4, opening(drive(4), drive(4), rate=0xA))[0] == ax.RESP_REJECT_BAD_DESTINATION
 
 
+def test_waiting_request_is_judged_again_when_its_port_changes():
+    cases = [(ax.RATE_3G, False, True, [ax.RESP_REJECT_NO_DESTINATION]),
+             (ax.RATE_3G, True, False, [ax.RESP_REJECT_RATE]),
+             (ax.RATE_1G5, True, False, [ax.RESP_ARB_WON])]
+    for rate, ready, rate_3g, expected in cases:
+        model = shelf()
+        connect(model, 6, drive(6), 5, drive(5))
+        model.open(0, opening(drive(0), drive(5), rate=rate))
+        assert model.phys[0].state == "waiting"
+
+        # Change phy 5 before its pathway ends, because the model grants a freed phy at once
+        model.event(5, ax.EVENT_CLOSE)
+        model.set_link(5, ready, rate_3g)
+        model.event(6, ax.EVENT_CLOSE)
+        assert model.responses[0] == expected, (rate, ready, rate_3g, model.responses[0])
+        assert len(model.forwarded[5]) == (2 if expected == [ax.RESP_ARB_WON] else 1)
+
+
 # Arbitration
 
 def test_r9_idle_phy_must_carry_the_rate():
@@ -209,6 +227,25 @@ def test_forwarded_open_carries_current_awt():
     assert ax.body_dwords(sent)[0] >> 24 == sent[0]
 
 
+def test_mixed_rates_each_take_the_lowest_usable_phy():
+    for first, second in ((9, 8), (8, 9)):
+        model = shelf()
+        model.link_rate_3g[9] = model.link_rate_3g[10] = False
+        for phy in range(8, 12):
+            rate = ax.RATE_1G5 if phy in (9, 10) else ax.RATE_3G
+            connect(model, phy, HOST, phy - 4, drive(phy - 4), rate=rate)
+        model.open(0, opening(drive(0), HOST, awt=0x0200))
+        model.open(1, opening(drive(1), HOST, rate=ax.RATE_1G5, awt=0x0010))
+        assert model.phys[0].state == model.phys[1].state == "waiting"
+
+        model.event(first, ax.EVENT_BREAK)
+        model.event(second, ax.EVENT_BREAK)
+        assert model.responses[0] == [ax.RESP_ARB_WON] and model.phys[0].partner == 8, (first, second)
+        assert model.responses[1] == [ax.RESP_ARB_WON] and model.phys[1].partner == 9, (first, second)
+        assert ax.parse_body(model.forwarded[8][-1]).source == drive(0)
+        assert ax.parse_body(model.forwarded[9][-1]).source == drive(1)
+
+
 # Collisions and responses
 
 def test_collision_backoff_and_arbitration_lost():
@@ -228,6 +265,51 @@ def test_backoff_retry_when_the_winner_goes_elsewhere():
     model.open(0, opening(drive(0), drive(1)))
     model.open(1, opening(drive(1), drive(7)))
     assert model.responses[0] == [ax.RESP_ARB_WON, ax.RESP_BACKOFF_RETRY]
+
+
+def test_collision_compares_the_awt_that_k_carries():
+    for carried, won in ((0x24, False), (0x25, True)):
+        model = shelf()
+        connect(model, 8, HOST, 6, drive(6))
+        model.open(1, opening(drive(1), drive(6), awt=0x20))
+        model.advance(5)
+        model.event(6, ax.EVENT_BREAK)
+        assert ax.parse_body(model.forwarded[6][-1]).awt == 0x25
+
+        # Leave i unanswered, so that an AWT that kept counting would change the verdict
+        model.advance(10)
+        model.open(6, opening(drive(6), drive(3), awt=carried))
+        if won:
+            assert model.responses[1] == [ax.RESP_ARB_WON, ax.RESP_BACKOFF_RETRY]
+            assert model.responses[6][-2:] == [ax.RESP_CLOSED, ax.RESP_ARB_WON]
+        else:
+            assert model.responses[1] == [ax.RESP_ARB_WON]
+            assert model.responses[6][-1] == ax.RESP_ARB_LOST
+            assert model.phys[6].state == "destination"
+
+
+def test_destination_dword_counts_as_accept():
+    model = shelf()
+    model.open(8, opening(HOST, drive(2)))
+    model.dword(2, 0x55)
+    assert model.responses[8] == [ax.RESP_ARB_WON, ax.RESP_OPEN_ACCEPT]
+    assert model.dwords[8] == [0x55]
+
+    model.event(2, ax.EVENT_ACCEPT)
+    model.dword(2, 0x66)
+    assert model.responses[8] == [ax.RESP_ARB_WON, ax.RESP_OPEN_ACCEPT]
+    assert model.dwords[8] == [0x55, 0x66]
+    try:
+        model.event(2, ax.EVENT_REJECT)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("REJECT after a destination dword was taken")
+
+    model.event(2, ax.EVENT_CLOSE)
+    model.event(8, ax.EVENT_CLOSE)
+    assert model.responses[8] == [ax.RESP_ARB_WON, ax.RESP_OPEN_ACCEPT, ax.RESP_CLOSED]
+    assert model.responses[2] == [ax.RESP_CLOSED]
 
 
 def test_exactly_one_terminating_response():
