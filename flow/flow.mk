@@ -41,7 +41,7 @@ flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 flow-place: $(PLACED_ODB) check-place check-floorplan
 
 # Synthesis
-$(FLOW_RESULTS)/1_synth.odb: $(call stamp,synth,$(FLOW_DIR)/synth.tcl $(if $(VERILOG_FILES),$(VERILOG_FILES),$(FLOW_RTL)))
+$(FLOW_RESULTS)/1_synth.odb: $(call stamp,synth,$(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_area.script $(if $(VERILOG_FILES),$(VERILOG_FILES),$(FLOW_RTL)))
 	$(ORFS) clean_synth
 	$(ORFS) synth
 

@@ -28,9 +28,13 @@ clockgate -pos $::env(CLOCK_GATE_CELL) GATE:CLK:GCLK -tie_lo SCE \
   -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # Map to the library
+# ABC maps without its buffering step, because the floorplan removes every
+# synthesis buffer (REMOVE_ABC_BUFFERS) and those of the stock area script,
+# about 5,100 of them, only counted against the cell ceiling.
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
+set abc_args [lreplace $abc_args 1 1 [file join [file dirname $::env(SYNTH_SCRIPT)] abc_area.script]]
 abc {*}$abc_args
 splitnets
 opt_clean -purge
