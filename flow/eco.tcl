@@ -1,9 +1,9 @@
 # Timing ECO on the routed database
 #
-# Mends setup, hold, SRAM input slew and the shift-mode output hold of
-# apb_ready on the routed design with its own extracted parasitics, keeps
-# every wire that it does not touch, and routes only the changed nets
-# again. flow/README.rst lists the steps in order. The result is written as
+# Mends setup, hold, SRAM input slew and the shift-mode timing of the APB
+# outputs and link_rst_n on the routed design with its own extracted
+# parasitics, keeps every wire that it does not touch, and routes only the
+# changed nets again. flow/README.rst lists the steps in order. The result is written as
 # the fill stage of this variant, from which the stock report and GDS steps
 # run. OpenROAD reads this file as it runs it, so it must not be edited
 # while an ECO runs.
@@ -85,39 +85,49 @@ remove_fillers
 estimate_parasitics -placement
 ::eco_read_spef
 
-# Output hold of apb_ready in shift
-# In shift every output is timed against the mean arrival of the tck
-# registers, and apb_ready, launched low in the APB tree, missed its hold
-# by 0.7 ps at the fast corner (runs/signoff_3.rst). The flow's constraints
-# time the outputs in func3g only, where the APB budget leaves this output
-# several nanoseconds of setup. The shortest delay cell goes between its
-# port buffer and the port, and the ECO stops if less than 0.5 ns of setup
-# would stay.
-set apb_ready_inst ""
-foreach iterm [[[$block findBTerm apb_ready] getNet] getITerms] {
-  if { [$iterm isOutputSignal] } {
-    set apb_ready_inst [$iterm getInst]
+# Delay cells at the ports that shift times against the mean tck arrival
+# In shift every port is timed against the mean arrival of the tck
+# registers. Outputs launched low in the APB tree missed their hold
+# (apb_ready by 0.7 ps, runs/signoff_3.rst, and 22 bits of apb_rdata by up
+# to 0.030 ns, runs/signoff_10.rst), and link_rst_n, whose first
+# synchronizer stage is clocked late in the link tree, missed its removal
+# by 0.110 ns (runs/signoff_10.rst). The flow's constraints time these
+# ports in func3g only, where the APB budget leaves each output several
+# nanoseconds of setup and the reset is asynchronous. A delay cell goes
+# between each port and its net's cells, the shortest at each APB output
+# and the longest at link_rst_n, and the ECO stops if an output would keep
+# less than 0.5 ns of setup. A second round finds the first round's cells.
+proc ::eco_port_delay { bterm cell } {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if { [string match sg13g2_dlygate* [[[$iterm getInst] getMaster] getName]] } {
+      return 0
+    }
+  }
+  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  set name [string trimright $name _]
+  insert_buffer -buffer_cell $cell -net [get_nets [string map {\\ ""} [$net getName]]] \
+    -buffer_name eco_${name}_delay -net_name eco_${name}_net
+  if { [$bterm getIoType] eq "OUTPUT" } {
+    set delay_pin [get_pins -of_objects [get_cells eco_${name}_delay*] -filter "direction == output"]
+    set setup [get_property $delay_pin slack_max]
+    if { $setup < 0.5 } {
+      error [format "eco: a delay cell before %s leaves %.3f ns of setup" [$bterm getName] $setup]
+    }
+  }
+  return 1
+}
+set port_delays 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if { [string match apb_* $port] && [$bterm getIoType] eq "OUTPUT" } {
+    incr port_delays [::eco_port_delay $bterm sg13g2_dlygate4sd1_1]
+  } elseif { $port eq "link_rst_n" } {
+    incr port_delays [::eco_port_delay $bterm sg13g2_dlygate4sd3_1]
   }
 }
-if { $apb_ready_inst eq "" } {
-  error "eco: no cell drives apb_ready"
-}
-if { [string match sg13g2_dlygate* [[$apb_ready_inst getMaster] getName]] } {
-  # A second round finds the first round's delay cell
-  puts "ECO: apb_ready is already driven by [$apb_ready_inst getName]"
-} else {
-  set apb_ready_net [[$block findBTerm apb_ready] getNet]
-  set apb_ready_pin [get_pins -of_objects [get_cells [string map {\\ ""} [$apb_ready_inst getName]]] -filter "direction == output"]
-  set apb_ready_setup [get_property $apb_ready_pin slack_max]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets [string map {\\ ""} [$apb_ready_net getName]]] \
-    -buffer_name eco_apb_ready_delay -net_name eco_apb_ready_net
-  set apb_ready_cell [get_cells eco_apb_ready_delay*]
-  set apb_ready_after [get_property [get_pins -of_objects $apb_ready_cell -filter "direction == output"] slack_max]
-  if { $apb_ready_after < 0.5 } {
-    error [format "eco: a delay cell before apb_ready leaves %.3f ns of setup" $apb_ready_after]
-  }
-  puts [format "ECO: delay cell before apb_ready, setup %.3f to %.3f ns" $apb_ready_setup $apb_ready_after]
-}
+puts "ECO: $port_delays delay cells at ports timed against the mean tck arrival"
 
 # Chains of buffers in series
 # Setup repair strings buffers in series on side paths, each driving only
