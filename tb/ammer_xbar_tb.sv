@@ -152,6 +152,7 @@ module ammer_xbar_tb;
     real window_high_us;
     realtime end_after;
     realtime end_before;
+    realtime unusable_at;
 
     int state;
     int index;
@@ -260,6 +261,7 @@ module ammer_xbar_tb;
       window_high_us = 0.0;
       end_after = 0.0;
       end_before = 0.0;
+      unusable_at = 0.0;
       state = 0;
       index = 0;
       first_at = 0.0;
@@ -675,8 +677,6 @@ module ammer_xbar_tb;
     static function void predict_route(Request r);
       int port = -1;
       bit miss = 1'b0;
-      bit any_ready = 1'b0;
-      bit any_rate = 1'b0;
       int key;
 
       for (int n = 0; n < PHYS; n++)
@@ -698,20 +698,61 @@ module ammer_xbar_tb;
         miss = 1'b1;
       end
 
-      for (int n = 0; n < PHYS; n++) begin
-        if (port_of[n] == port && link_ready[n]) any_ready = 1'b1;
-        if (port_of[n] == port && link_ready[n] && (r.rate == 4'h8 || link_rate[n])) any_rate = 1'b1;
-      end
-
       r.dest_port = port;
       r.outcome = OUTCOME_REJECT;
       if (port < 0 || (miss && port_of[r.source] == subtractive_port)) r.code = REJECT_NO_DESTINATION;
       else if (port == port_of[r.source]) r.code = REJECT_BAD_DESTINATION;
-      else if (!any_ready) r.code = REJECT_NO_DESTINATION;
-      else if ((r.rate != 4'h8 && r.rate != 4'h9) || !any_rate) r.code = REJECT_RATE;
-      else begin
-        r.outcome = OUTCOME_FORWARD;
-        r.code = 0;
+      else r.code = port_code(port, r.rate);
+      if (r.code == 0) r.outcome = OUTCOME_FORWARD;
+    endfunction
+
+    // Rules 3 and 4, or 0 when the port has a ready phy at the rate
+    static function int port_code(int port, logic [3:0] rate);
+      bit any_ready = 1'b0;
+      bit any_rate = 1'b0;
+      for (int n = 0; n < PHYS; n++) begin
+        if (port_of[n] == port && link_ready[n]) any_ready = 1'b1;
+        if (port_of[n] == port && link_ready[n] && (rate == 4'h8 || link_rate[n])) any_rate = 1'b1;
+      end
+      if (!any_ready) return REJECT_NO_DESTINATION;
+      if ((rate != 4'h8 && rate != 4'h9) || !any_rate) return REJECT_RATE;
+      return 0;
+    endfunction
+
+    // Change the link state of a phy and judge every waiting request again
+    // The block rejects 1 to 2 us after its port loses the last usable phy.
+    // The bench allows 0.95 to 3 us from the change, because a microsecond
+    // is 142 fabric cycles and the reject still has to cross to the link
+    // clock. A port that is usable again within 0.9 us keeps its requests.
+    static function void set_link(int phy, bit ready, bit rate_3g);
+      Request r;
+      int code;
+      link_ready[phy] = ready;
+      link_rate[phy] = rate_3g;
+      foreach (active[i]) begin
+        r = active[i];
+        if (r.state != STATE_WAITING || r.forwarded || r.dest_port < 0) continue;
+        code = port_code(r.dest_port, r.rate);
+        if (r.outcome == OUTCOME_FORWARD && code != 0) begin
+          r.outcome = OUTCOME_REJECT;
+          r.code = code;
+          r.unusable_at = $realtime;
+          r.end_after = $realtime + 950.0;
+          r.end_before = $realtime + 3000.0;
+        end else if (r.outcome == OUTCOME_REJECT && r.unusable_at > 0.0) begin
+          if (code != 0) begin
+            r.code = code;
+          end else if ($realtime - r.unusable_at < 900.0) begin
+            r.outcome = OUTCOME_FORWARD;
+            r.code = 0;
+            r.unusable_at = 0.0;
+            r.end_after = 0.0;
+            r.end_before = 0.0;
+          end else begin
+            fail($sformatf("%s: port %0d usable again after %0.2f us, which the bench cannot judge", request_text(r),
+                           r.dest_port, ($realtime - r.unusable_at) / 1000.0));
+          end
+        end
       end
     endfunction
 
@@ -2384,6 +2425,61 @@ module ammer_xbar_tb;
       link_ready[7] = 1'b1;
       void'(connect(9, drive_address(7)));
       wait_all_done(5.0);
+
+      note("ten phys wait for drive 3, whose phy goes down");
+      port_down_while_waiting(1'b0);
+      note("ten phys wait for drive 3, whose phy comes back at 1.5 Gbps");
+      port_down_while_waiting(1'b1);
+    endtask
+
+    // Take down the destination phy of waiting requests, as soon as its
+    // connection with drive 2 has closed and before the phy can be granted
+    // Every other phy waits, because the reject is built once for each source.
+    static task port_down_while_waiting(bit back_slow);
+      Request busy, r;
+      Request waiting [$];
+      realtime down_at;
+      int code = back_slow ? REJECT_RATE : REJECT_NO_DESTINATION;
+      int counted;
+
+      busy = long_request(2, drive_address(3), 60);
+      wait_state(busy, STATE_OPEN);
+      for (int source = 0; source < PHYS; source++) begin
+        if (source == 2 || source == 3) continue;
+        r = new_request(source, drive_address(3));
+        present(r);
+        waiting.push_back(r);
+      end
+      foreach (waiting[i]) wait_state(waiting[i], STATE_WAITING);
+      while (!busy.dest_done) wait_cycles(1);
+      foreach (waiting[i])
+        if (waiting[i].state != STATE_WAITING || waiting[i].forwarded) begin
+          fail($sformatf("%s no longer waits when phy 3 closes", request_text(waiting[i])));
+          return;
+        end
+
+      // Drop link_ready, and bring it back at 1.5 Gbps within four link cycles
+      counted = responses_checked[code];
+      set_link(3, 1'b0, 1'b1);
+      down_at = $realtime;
+      if (back_slow) begin
+        wait_cycles(4);
+        set_link(3, 1'b1, 1'b0);
+      end
+      foreach (waiting[i])
+        if (waiting[i].code != code) fail($sformatf("bench predicts response %0d for %s", waiting[i].code,
+                                                    request_text(waiting[i])));
+
+      // Expect exactly one reject on every waiting phy
+      foreach (waiting[i]) wait_done(waiting[i], 3.0);
+      note($sformatf("waiting phys answered by %0.2f us after phy 3 went down", ($realtime - down_at) / 1000.0));
+      wait_us(1.0);
+      if (responses_checked[code] != counted + waiting.size())
+        fail($sformatf("%0d responses %0d to %0d waiting requests", responses_checked[code] - counted, code,
+                       waiting.size()));
+      set_link(3, 1'b1, 1'b1);
+      wait_all_done(5.0);
+      wait_cycles(10);
     endtask
 
     // Wide port, link rates and arbitration order
