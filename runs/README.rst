@@ -102,6 +102,8 @@ Record                                       Subject
 `function_7 <function_7.rst>`_               A source stream from ARB_WON loses dwords (fails, listed)
 `function_8 <function_8.rst>`_               A seven-entry ingress buffer that keeps the stream (scratch
                                              copy, not applied)
+`function_9 <function_9.rst>`_               Seven RTL repairs, their directed cases, mutants and the
+                                             cell count
 `clock_merge_1 <clock_merge_1.rst>`_         The test clock merged into the clock switches
 `rate_switch_1 <rate_switch_1.rst>`_         The rate switch simulation as a delivered result
 `eco_8 <eco_8.rst>`_                         Useful skew held to the tree limits, one trial round
