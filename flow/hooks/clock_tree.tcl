@@ -11,6 +11,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ::tree_dbu [$block getDbUnitsPerMicron]
+source $::env(FLOORPLAN_TCL)
 
 # Root cells of the trees, each with its output pin
 if { ![info exists ::clock_tree_roots] } {
@@ -48,12 +49,49 @@ proc ::tree_pin_xy { iterm } {
     [expr { ([$box yMin] + [$box yMax]) / 2.0 / $::tree_dbu }]]
 }
 
+# Return the pin channel that holds a point, or -1 outside every channel
+# The macro pins on the channel's edges count as inside.
+proc ::tree_region { x y } {
+  set index 0
+  foreach channel $::floorplan_pin_channels {
+    lassign $channel x0 y0 x1 y1
+    if { $x >= $x0 && $x <= $x1 && $y >= $y0 - 2.0 && $y <= $y1 + 2.0 } {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
 # Split items {x y ...} into a number of groups of near-equal size
 # Each cut runs across the longer side of the items' bounding box, so that
-# the groups stay compact.
+# the groups stay compact. Items in a pin channel are first kept apart from
+# the rest, each region with a share of the groups: the macro rows block
+# Metal1 to Metal4, and a buffer between a channel and the logic below the
+# block was legalized below the rows and drove its channel sinks round
+# them, 1.2 ns late with the global route's wires.
 proc ::tree_split { items count } {
   if { $count <= 1 || [llength $items] <= 1 } {
     return [list $items]
+  }
+  set regions [dict create]
+  foreach item $items {
+    dict lappend regions [::tree_region [lindex $item 0] [lindex $item 1]] $item
+  }
+  if { [dict size $regions] > 1 && $count >= [dict size $regions] } {
+    set groups {}
+    set left $count
+    set remaining [llength $items]
+    set others [dict size $regions]
+    foreach region [lsort -integer [dict keys $regions]] {
+      set members [dict get $regions $region]
+      incr others -1
+      set share [expr { max(1, min($left - $others, int(round(double($left) * [llength $members] / $remaining)))) }]
+      lappend groups {*}[::tree_split $members $share]
+      incr left -$share
+      incr remaining -[llength $members]
+    }
+    return $groups
   }
   set xs [lmap item $items { lindex $item 0 }]
   set ys [lmap item $items { lindex $item 1 }]
@@ -450,6 +488,12 @@ proc ::tree_registers_below { net } {
 proc ::tree_size { buffers sizes targets label } {
   set db [ord::get_db]
   set means [dict create]
+  set first [dict create]
+  dict for {tree list} $buffers {
+    foreach entry $list {
+      dict set first [[lindex $entry 0] getName] [[[lindex $entry 0] getMaster] getName]
+    }
+  }
   foreach size $sizes {
     dict for {tree list} $buffers {
       foreach entry $list {
@@ -473,6 +517,10 @@ proc ::tree_size { buffers sizes targets label } {
           set best $size
           set best_error [expr { abs($mean - [dict get $targets $tree]) }]
         }
+      }
+      # Keep the size of a buffer with no register below it (SRAM clocks only)
+      if { $best eq "" } {
+        set best [dict get $first [$buffer getName]]
       }
       $buffer swapMaster [$db findMaster $best]
       dict incr counts $best
