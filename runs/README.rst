@@ -110,6 +110,7 @@ Record                                       Subject
 `eco_9 <eco_9.rst>`_                         The cause of DRT-0206 in the ECO's detailed route
 `antenna_2 <antenna_2.rst>`_                 The strict antenna markers, their cause and the diode stage
 `tree_1 <tree_1.rst>`_                       Where the routed fabric tree's insertion goes
+`tree_2 <tree_2.rst>`_                       Fabric tree sinks in the SRAM pin channel, split apart
 `handoff_1 <handoff_1.rst>`_ to              Hand-off views and their timing models against flat timing
 `handoff_3 <handoff_3.rst>`_
 `antenna_1 <antenna_1.rst>`_                 Antenna check with the kit's deck made stricter
