@@ -334,7 +334,7 @@ The APB slave follows AMBA APB with ``apb_ready`` and ``apb_slverr``.
 without wait states, except in the first four ``pclk`` cycles after
 ``apb_rst_n`` is released, when an access waits until the slave leaves reset.
 Registers marked *fabric* are held in the fabric domain, so an access waits
-until the fabric has performed it. From 3 ``pclk`` cycles after ``fab_rst_n``
+until the fabric has performed it. From 4 ``pclk`` cycles after ``fab_rst_n``
 is asserted until the fabric leaves reset, an access to a fabric register ends
 without wait states with ``apb_slverr``. An access that a fabric reset cuts
 off ends with ``apb_slverr``, and a write is answered without error only after
