@@ -61,7 +61,7 @@ Run                            Stage reached      WNS (ns) TNS (ns) Hold (ns) Ov
 `cts_7 <cts_7.rst>`_           clock tree, repair -0.761   -100.8   +0.100              not run
 `grt_8 <grt_8.rst>`_           global route       -3.812   -382.9   (i)       0 edges   not run
 `signoff_10 <signoff_10.rst>`_ ECO round 1        -0.501   -1.203   -0.115              0 (g)
-`signoff_11 <signoff_11.rst>`_ clock tree, repair -0.446   -31.1    +0.100              not run
+`signoff_11 <signoff_11.rst>`_ global route       -0.492   -16.1    (i)       0 edges   not run
 ============================== ================== ======== ======== ========= ========= ======= ==========
 
 (a) Both the trial of commit fbfd86e and the frozen RTL, still in the

@@ -21,6 +21,8 @@ Floorplan to placement   about 20  placement checks pass
                          min
 Clock tree               about 8   setup -0.446 ns after repair, 360 hold
                          min       buffers
+Global route             1:15:08   0 overflow, setup -0.492 ns, TNS -16.1 ns
+                                   with the global route's parasitics
 ======================== ========= ===========================================
 
 The tree stage
@@ -46,3 +48,37 @@ As in ``runs/tree_2.rst``, the split reads more skew than the earlier tree
 at this stage (0.453 against 0.323 ns in ``runs/cts_7.rst``), and way 4's
 SRAM clock, below the block, is 0.050 ns later than its first read
 register with the placement estimate.
+
+The global route stage
+----------------------
+
+::
+
+   final |       0 |    2373 |            0 |    +1.7% |   0.120 |   0.000 | g_port[0].u_port.u_egress.g_word[3].data_q[18]_reg/D
+   Total          3214341       1525015           47.44%             0 /  0 /  0
+   [INFO RSZ-0034] Found 116 slew violations.
+   [INFO RSZ-0036] Found 135 capacitance violations.
+   final |      13 |     512 |      141 |      0 |   132 |    +0.2% |   -0.450 |      -36.3 |      -12.5 |     40 | _84904__leaf25/GATE
+   [INFO RSZ-0034] Found 5 slew violations.
+   [INFO RSZ-0036] Found 14 capacitance violations.
+   Total          3214341       1525919           47.47%             0 /  0 /  0
+   [INFO GRT-0015] Inserted 625 diodes.
+   worst slack max -0.492
+   tns max -16.102
+
+The setup repair started from -0.946 ns on 2,234 endpoints and ended at
+-0.450 ns on 40, against -2.597 ns on 2,013 and -1.604 ns on 181 in
+``runs/grt_8.rst``, and the stage ends at -0.492 ns against -3.812 ns.
+``scripts/clock_tree_figures.py --global-route`` on the stage's database
+(func3g)::
+
+   func3g   fast   fabric   0.993   1.204   1.112   0.212    -0.102
+   func3g   slow   fabric   2.160   2.628   2.432   0.468    -0.223
+   func3g   slow   link     2.118   2.427   2.264   0.309     0.163
+   func3g   slow   SRAM clock at most +0.048 ns against its read registers
+   FAIL: func3g slow: clock of u_route.g_way[4].u_way.u_sram.u_macro 0.048 ns later than its first read register
+
+Both trees meet 2.7 ns and 0.6 ns and the port limit of 0.3 ns with the
+global route's wires, where ``runs/grt_6.rst`` read fabric 3.540 and 1.383
+ns. Way 4's SRAM clock is 0.048 ns late; the ECO gives every SRAM clock a
+buffer of its own, fed from above the tree's lowest level.
