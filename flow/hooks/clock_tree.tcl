@@ -66,10 +66,14 @@ proc ::tree_region { x y } {
 # Split items {x y ...} into a number of groups of near-equal size
 # Each cut runs across the longer side of the items' bounding box, so that
 # the groups stay compact. Items in a pin channel are first kept apart from
-# the rest, each region with a share of the groups: the macro rows block
-# Metal1 to Metal4, and a buffer between a channel and the logic below the
-# block was legalized below the rows and drove its channel sinks round
-# them, 1.2 ns late with the global route's wires.
+# the rest: the macro rows block Metal1 to Metal4, and a buffer between a
+# channel and the logic below the block was legalized below the rows and
+# drove its channel sinks round them, 1.2 ns late with the global route's
+# wires. Each region takes its share of the groups rounded up, so the
+# split can return a group or two more than asked. Shares rounded to the
+# nearest had overfilled the rest's branches, and 165 lowest-level
+# buffers drove nine loads against the fanout limit of eight
+# (runs/signoff_11.rst).
 proc ::tree_split { items count } {
   if { $count <= 1 || [llength $items] <= 1 } {
     return [list $items]
@@ -78,18 +82,12 @@ proc ::tree_split { items count } {
   foreach item $items {
     dict lappend regions [::tree_region [lindex $item 0] [lindex $item 1]] $item
   }
-  if { [dict size $regions] > 1 && $count >= [dict size $regions] } {
+  if { [dict size $regions] > 1 } {
     set groups {}
-    set left $count
-    set remaining [llength $items]
-    set others [dict size $regions]
     foreach region [lsort -integer [dict keys $regions]] {
       set members [dict get $regions $region]
-      incr others -1
-      set share [expr { max(1, min($left - $others, int(round(double($left) * [llength $members] / $remaining)))) }]
+      set share [expr { int(ceil(double($count) * [llength $members] / [llength $items])) }]
       lappend groups {*}[::tree_split $members $share]
-      incr left -$share
-      incr remaining -[llength $members]
     }
     return $groups
   }
