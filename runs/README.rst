@@ -62,6 +62,7 @@ Run                            Stage reached      WNS (ns) TNS (ns) Hold (ns) Ov
 `grt_8 <grt_8.rst>`_           global route       -3.812   -382.9   (i)       0 edges   not run
 `signoff_10 <signoff_10.rst>`_ ECO round 1        -0.501   -1.203   -0.115              0 (g)
 `signoff_11 <signoff_11.rst>`_ global route       -0.492   -16.1    (i)       0 edges   not run
+`signoff_11 <signoff_11.rst>`_ sign-off, routed   -0.308   -12.98   -0.283              0 (g)
 ============================== ================== ======== ======== ========= ========= ======= ==========
 
 (a) Both the trial of commit fbfd86e and the frozen RTL, still in the

@@ -23,6 +23,11 @@ Clock tree               about 8   setup -0.446 ns after repair, 360 hold
                          min       buffers
 Global route             1:15:08   0 overflow, setup -0.492 ns, TNS -16.1 ns
                                    with the global route's parasitics
+Detailed route           58:55     0 violations, clean after 2 antenna rounds
+                                   (117, then 10 nets, then 0)
+Sign-off of the routed   about 39  SIGNOFF FAIL (slack, electrical, record)
+design, beside the ECO   min
+ECO round 1              not ended stopped with the session, see below
 ======================== ========= ===========================================
 
 The tree stage
@@ -82,3 +87,88 @@ Both trees meet 2.7 ns and 0.6 ns and the port limit of 0.3 ns with the
 global route's wires, where ``runs/grt_6.rst`` read fabric 3.540 and 1.383
 ns. Way 4's SRAM clock is 0.048 ns late; the ECO gives every SRAM clock a
 buffer of its own, fed from above the tree's lowest level.
+
+Sign-off of the routed design
+-----------------------------
+
+Beside the first ECO round, the sign-off command judged the routed design
+before the ECO (``signoff run signoff/ammer_xbar.toml -D final=base -j 6
+--out build/signoff/full_base``, not recorded). This is the whole run in
+every mode and corner on the repaired RTL::
+
+   FAIL  electrical   12 of 28 items passed, 781 s
+        fail capacitance/func3g/slow_1p08V_125C: 2 pins over; worst fanout44486/X 334.8 fF (at most 300), g_port[0].u_port.req_body[160]_reg/Q 301.5 fF (at most 300)
+        fail fanout/func3g/slow_1p08V_125C: 166 pins over; worst clock_fabric_leaf_521/X 9 (at most 8), clock_fabric_level_0_0_0_0/X 9 (at most 8)
+   FAIL  slack        52 of 63 items passed, 790 s
+        fail recovery/func3g/slow_1p08V_125C: -0.02973 ns (at least 0), u_fab_reset.stage2_q_reg/Q to u_manager.u_blockage.wait_for[53]_reg/RESET_B; 4 of 13991 endpoints miss, by 0.06946 ns in all
+        fail setup/func3g/slow_1p08V_125C: -0.30796 ns (at least 0), g_port[2].u_port.forward_select[4]_reg/Q to g_port[2].u_port.forward_dword[29]_reg/D; 119 of 34902 endpoints miss, by 12.98 ns in all
+        fail hold/func3g/fast_1p32V_m40C: -0.28326 ns (at least 0), u_route.a_word_q[50]_reg/Q to u_route.g_way[3].u_way.u_sram.u_macro/A_DIN[50]; 103 of 34880 endpoints miss, by 9.633 ns in all
+   PASS  lvs          10 of 10 items passed, 1593 s
+   PASS  drc          3 of 3 items passed, 1770 s
+   PASS  routing      6 of 6 items passed, 2087 s
+   PASS  ir           2 of 2 items passed, 2219 s
+   PASS  clocks       27 of 27 items passed, 2324 s
+   FAIL  record       12 of 17 items passed, 0 s
+   figures: ... synth_cells=61015 ... cell_area_um2=1.7958e+06 wire_length_um=1.1168e+07 power_mw=98.058 period_ns=7.042 setup_slack_ns=-0.30796 hold_slack_ns=-0.2833 ...
+   SIGNOFF FAIL ammer_xbar (not signed off): 26 passed; failed: slack, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Design, size, structure, bench, equivalence, gate simulation, coverage,
+mutants, crossings, grid, placement, macros, antenna, power, parasitics,
+corners, routing, DRC, LVS, IR drop, clocks, constraints and exceptions
+pass. The sign-off command's own clock checks pass on this layout, where
+they failed on the final layout of ``signoff_10``. Setup and hold are the
+ECO's work (the routed design of ``signoff_10`` read -3.558 and -0.429 ns
+with the ECO's extraction; this one -0.308 and -0.283 ns). The record
+check fails because the recorded figures are those of ``signoff_10``.
+
+The fanout misses are the tree's own: the split by region rounded each
+region's share of a split to the nearest group, the channel took one of
+the four top groups with a tenth of the nodes, and the other three held
+their nodes with no room left, so 165 lowest-level buffers drive nine
+loads. Commit 6f853eb rounds the shares up, and on the tree stage of a
+placement of dc6e58a no net then drives more than eight loads. This run
+was not redone with it.
+
+``scripts/clock_tree_figures.py`` on the routed design with sign-off's
+extraction (func3g, ns)::
+
+   func3g   slow   fabric   1.971   2.574   2.212   0.602     0.311
+   func3g   slow   link     1.864   2.148   2.014   0.284    -0.151
+   func3g   slow   SRAM clock at most +0.222 ns against its read registers
+   func3g   fast   SRAM clock at most +0.273 ns against its read registers
+   figures: 16 misses
+
+Routed, the fabric tree meets 2.7 ns of insertion for the first time
+(3.414 ns in ``signoff_10``), with skew 0.602 ns against 0.6 ns and
+``u_route.g_way[0].u_way.entry_q[28]`` 0.311 ns from the mean against
+0.3 ns. The SRAM clocks of ways 1, 3 and 4 come 0.14 to 0.27 ns after
+their first read registers, which is also where the hold misses at the
+SRAM data inputs lie. These figures are before the ECO, whose SRAM clock
+buffers feed each SRAM from higher up the tree.
+
+The ECO's first round
+---------------------
+
+::
+
+   ECO: slack before repair
+   worst slack max -0.308
+   worst slack min -0.283
+   ECO: 35 delay cells at ports timed against the mean tck arrival
+   ECO: 10 SRAM input buffers
+   ECO: slack after setup repair, changed nets estimated from placement
+   worst slack max -0.106
+   ECO: useful skew, 0 registers and clock gates below 0.1 ns
+   ECO: forecast, changed nets from the global route
+   worst slack max 0.056
+   worst slack min -0.178
+   ECO: 0 setup endpoints failing in the forecast
+
+The ECO's slack before repair equals sign-off's on this layout. Its
+forecast after the first round's edits leaves hold at -0.178 ns, on the
+SRAM data inputs (``a_word_q`` to ``A_DIN`` of way 3), whose registers lost
+their reset in the repair of f12c513 and which the ECO's hold repair did
+not mend; the cause was not traced. The round was still routing when the
+session ended, so its layout, the second round, the final sign-off and
+the project's scripts on the final layout did not run, and the hand-off
+views were not written.
