@@ -386,6 +386,34 @@ foreach item $eco_slow_pins {
     $lower setDoNotTouch $held_lower
     $upper setDoNotTouch $held_upper
     puts "ECO: $pin_name clocked from [$upper getName]"
+    # Where the tree gave the SRAM a leaf buffer of its own, that buffer now
+    # drives a net without loads, which the global router leaves without a
+    # guide, and the detailed route stops on its output (DRT-0222 in the
+    # first round of runs/signoff_11.rst). The buffer and its net go.
+    set lower_driver ""
+    set lower_loads [llength [$lower getBTerms]]
+    foreach other [$lower getITerms] {
+      if { [$other isOutputSignal] } {
+        set lower_driver [$other getInst]
+      } else {
+        incr lower_loads
+      }
+    }
+    if { $lower_loads == 0 } {
+      if { $lower_driver eq "" || ![string match sg13g2_buf_* [[$lower_driver getMaster] getName]] } {
+        error "eco: [$lower getName] has no loads and no tree buffer to remove"
+      }
+      set lower_name [$lower_driver getName]
+      set feed [[$lower_driver findITerm A] getNet]
+      set held_feed [$feed isDoNotTouch]
+      $feed setDoNotTouch 0
+      $lower_driver setDoNotTouch 0
+      $lower setDoNotTouch 0
+      odb::dbInst_destroy $lower_driver
+      odb::dbNet_destroy $lower
+      $feed setDoNotTouch $held_feed
+      puts "ECO: $lower_name drove only $pin_name and is removed"
+    }
   }
 }
 puts "ECO: $eco_sram_buffers SRAM input buffers"
@@ -1274,6 +1302,7 @@ if { [catch { estimate_parasitics -global_routing } message] } {
   report_worst_slack -min -digits 3
   report_tns -digits 3
   report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+  report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3
   report_check_types -max_slew -max_capacitance -violators
   ::eco_report_failing "in the forecast"
 }
