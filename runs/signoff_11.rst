@@ -27,7 +27,7 @@ Detailed route           58:55     0 violations, clean after 2 antenna rounds
                                    (117, then 10 nets, then 0)
 Sign-off of the routed   about 39  SIGNOFF FAIL (slack, electrical, record)
 design, beside the ECO   min
-ECO round 1              not ended stopped with the session, see below
+ECO round 1              stopped   DRT-0222 in its detailed route, see below
 ======================== ========= ===========================================
 
 The tree stage
@@ -164,11 +164,30 @@ The ECO's first round
    worst slack min -0.178
    ECO: 0 setup endpoints failing in the forecast
 
-The ECO's slack before repair equals sign-off's on this layout. Its
-forecast after the first round's edits leaves hold at -0.178 ns, on the
-SRAM data inputs (``a_word_q`` to ``A_DIN`` of way 3), whose registers lost
-their reset in the repair of f12c513 and which the ECO's hold repair did
-not mend; the cause was not traced. The round was still routing when the
-session ended, so its layout, the second round, the final sign-off and
-the project's scripts on the final layout did not run, and the hand-off
-views were not written.
+The ECO's slack before repair equals sign-off's on this layout. The
+round stopped in its detailed route, at 07:59 after about 65 minutes::
+
+   [ERROR DRT-0222] Pin clock_fabric_level_3_0_3_5/X is not visited by any guide
+   [ERROR DRT-0222] Pin clock_fabric_level_3_2_3_5/X is not visited by any guide
+
+The tree's split by region gave the clock pins of ways 0 and 1 a lowest
+level buffer of their own; once the ECO hung their SRAM clock buffers on
+the net above, those two buffers drove nets without loads, which the
+global router left without a guide. Commit 67967dd removes such a buffer
+and its net; the ECO's steps up to its SRAM buffers, run again on this
+routed design, then removed exactly those two and left no clock net
+without loads.
+
+The forecast's hold of -0.178 ns was traced afterwards by running the
+round again on this routed design up to its detailed route, at three
+threads, with the forecast's hold paths printed (not recorded). It lies
+in the tck group, at the slow corner, from
+``u_apb_guard.seen_b_a_q_reg`` (clocked through the fabric tree) to the
+synchronizer ``u_apb_guard.u_echo_b.stage1_q_reg`` (clocked through the
+APB tree and its two delay cells), with -0.096 and -0.020 ns on two more
+APB synchronizer inputs; every other group meets hold by 0.08 ns or more.
+The fabric tree's nets are among the changed nets that the forecast
+takes from the global route, so the launch clock there is an estimate.
+The sign-off run of the routed design before the ECO met hold in shift
+mode. The second ECO round repairs hold with the first round's own
+extraction.
