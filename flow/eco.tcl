@@ -252,7 +252,7 @@ proc ::eco_pin_xy { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 set dbu [$block getDbUnitsPerMicron]
-set eco_channel_offset 8.0
+set ::eco_channel_offset 8.0
 set eco_slow_pins {}
 foreach macro [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"] {
   foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
@@ -323,9 +323,9 @@ foreach item $eco_slow_pins {
   set bx [expr { $xs / [llength $loads] / double($dbu) }]
   set by [expr { $ys / [llength $loads] / double($dbu) }]
   if { $nudge > 0 } {
-    set by [expr { $by + $eco_channel_offset }]
+    set by [expr { $by + $::eco_channel_offset }]
   } elseif { $nudge < 0 } {
-    set by [expr { $by - $eco_channel_offset }]
+    set by [expr { $by - $::eco_channel_offset }]
   }
   set cell [expr { $is_clock ? "sg13g2_buf_16" : "sg13g2_buf_4" }]
   set load_pins [get_pins $loads]
@@ -1033,6 +1033,7 @@ report_tns -digits 3
 proc ::eco_upsize_overloaded { } {
   sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
   set drivers [dict create]
+  set macro_outputs [dict create]
   foreach line [split $text "\n"] {
     if { ![string match "*(VIOLATED)*" $line] } {
       continue
@@ -1046,11 +1047,39 @@ proc ::eco_upsize_overloaded { } {
       continue
     }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      set db_driver [sta::sta_to_db_pin $driver]
+      if { $db_driver ne "NULL" && $db_driver ne ""
+           && [[[$db_driver getInst] getMaster] getType] eq "BLOCK" } {
+        dict set macro_outputs [get_full_name $driver] $driver
+      } else {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
     }
   }
   set upsized 0
   set buffered 0
+  # An SRAM output over its load limit gets a buffer of its own beside the
+  # pin, in the pin channel, and no other output of the SRAM is touched.
+  # Buffering every output at the macro's origin, as for a register below,
+  # put 64 buffers at way 5's corner and 620 fF on its data outputs in the
+  # first run of runs/signoff_12.rst.
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach { name driver } $macro_outputs {
+    set iterm [sta::sta_to_db_pin $driver]
+    set out_net [get_nets -quiet -of_objects $driver]
+    if { $out_net eq "" } {
+      continue
+    }
+    lassign [::eco_pin_xy $iterm] x y
+    # R0 macros have their pins on the lower edge, MX ones on the upper
+    set offset [expr { ([[$iterm getInst] getOrient] eq "MX" ? 1.0 : -1.0) * $::eco_channel_offset }]
+    set count [expr { [::eco_last_index eco_load_] + 1 }]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $out_net \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) + $offset }]] \
+      -buffer_name eco_load_${count}_ -net_name eco_load_net_${count}_
+    incr buffered
+    puts "ECO: SRAM output $name over the slew or load limit, buffered with sg13g2_buf_8 beside the pin"
+  }
   foreach name [dict keys $drivers] {
     set cell [get_cells $name]
     set master [get_full_name [get_lib_cells -of_objects $cell]]

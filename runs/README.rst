@@ -63,6 +63,9 @@ Run                            Stage reached      WNS (ns) TNS (ns) Hold (ns) Ov
 `signoff_10 <signoff_10.rst>`_ ECO round 1        -0.501   -1.203   -0.115              0 (g)
 `signoff_11 <signoff_11.rst>`_ global route       -0.492   -16.1    (i)       0 edges   not run
 `signoff_11 <signoff_11.rst>`_ sign-off, routed   -0.308   -12.98   -0.283              0 (g)
+`signoff_12 <signoff_12.rst>`_ global route       -0.523   -17.9    (i)       0 edges   not run
+`signoff_12 <signoff_12.rst>`_ sign-off, routed   -0.312   -8.152   +0.030              0 (g)
+`signoff_12 <signoff_12.rst>`_ sign-off, FAIL     -1.977   -25.41   +0.037              0 (g)
 ============================== ================== ======== ======== ========= ========= ======= ==========
 
 (a) Both the trial of commit fbfd86e and the frozen RTL, still in the
