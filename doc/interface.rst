@@ -74,14 +74,14 @@ Outputs are registered. While ``tx_valid`` is low, ``tx_dword`` and
 ``bcast_out_valid`` is low, ``bcast_out_type`` is 0.
 
 ``link_ready`` and ``link_rate`` are static while the phy carries a request or
-a pathway. On an idle phy they may change on the same edge or in either
-order. ``link_rate`` counts only while ``link_ready`` is set, and while a
-change crosses into the fabric the block sees a phy at its old state, at its
-new one, or down or at 1.5 Gbps for a moment, but never above its real
-rate. In 1.5 Gbps mode every phy reports ``link_rate`` 0. A phy whose
-``link_ready`` is low is not chosen as a destination, its attached address
-never matches, and its inputs are ignored. A phy whose ``link_ready`` fell
-less than 9 link cycles before the source receives ARB_WON can still be
+a pathway. On an idle phy they may change on the same edge or in either order.
+``link_rate`` counts only while ``link_ready`` is set, and while a change
+crosses into the fabric the block sees a phy at its old state, at its new one,
+or down or at 1.5 Gbps for a moment, but never above its real rate. In 1.5
+Gbps mode the block takes every phy as 1.5 Gbps, whatever ``link_rate`` says.
+A phy whose ``link_ready`` is low is not chosen as a destination, its attached
+address never matches, and its inputs are ignored. A phy whose ``link_ready``
+fell less than 9 link cycles before the source receives ARB_WON can still be
 chosen, and its pathway then ends with CLOSED to both phys.
 
 Events (``event``)
@@ -310,11 +310,11 @@ the source up to 9 link cycles after an ACCEPT that broke the cycle.
 Rate matching
 ~~~~~~~~~~~~~
 
-A connection at 1.5 Gbps on a phy whose link rate is 3.0 Gbps presents a tx
-dword on every other link cycle, with ``tx_valid`` low in between. The link
-layer inserts ALIGN there. The forwarded OPEN is paced like the dwords
-after it. The link layer presents rx dwords of such a connection at most
-every other cycle.
+In 3.0 Gbps mode, a connection at 1.5 Gbps on a phy whose link rate is 3.0
+Gbps presents a tx dword on every other link cycle, with ``tx_valid`` low in
+between. The link layer inserts ALIGN there. The forwarded OPEN is paced like
+the dwords after it. The link layer presents rx dwords of such a connection at
+most every other cycle.
 
 Broadcasts
 ~~~~~~~~~~

@@ -686,6 +686,12 @@ module ammer_xbar
     .bcast_send_ready (bcast_send_ready)
   );
 
+  // In 1.5 Gbps mode the link clock is the 1.5 Gbps dword clock, so the
+  // manager and the route lookup take every phy as 1.5 Gbps, whatever
+  // link_rate says.
+  logic [PHYS-1:0] link_rate_mode;
+  assign link_rate_mode = link_rate_sync & {PHYS{~fabric_on_b}};
+
   // Route lookup
   logic [PHYS-1:0] lookup_request;
   logic [PHYS-1:0] lookup_taken;
@@ -721,7 +727,7 @@ module ammer_xbar
     .subtractive_enable (subtractive_enable),
     .subtractive_port   (subtractive_port),
     .link_ready         (link_ready_sync),
-    .link_rate          (link_rate_sync),
+    .link_rate          (link_rate_mode),
     .result_valid       (result_valid),
     .result_phy         (result_phy),
     .result_verdict     (result_verdict),
@@ -759,7 +765,7 @@ module ammer_xbar
     .resp_code          (resp_code),
     .port_map           (port_map),
     .link_ready         (link_ready_sync),
-    .link_rate          (link_rate_sync),
+    .link_rate          (link_rate_mode),
     .ppt_us             (ppt_us),
     .us_tick            (us_tick)
   );
