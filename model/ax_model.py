@@ -119,6 +119,7 @@ class Expander:
     attached_valid: list = field(default_factory=lambda: [False] * PHYS)
     link_ready: list = field(default_factory=lambda: [True] * PHYS)
     link_rate_3g: list = field(default_factory=lambda: [True] * PHYS)
+    slow_mode: bool = False
     route_enable: bool = False
     subtractive_enable: bool = False
     subtractive_port: int = 0
@@ -243,7 +244,7 @@ class Expander:
             return RESP_REJECT_NO_DESTINATION
         if rate not in (RATE_1G5, RATE_3G):
             return RESP_REJECT_RATE
-        if rate == RATE_3G and not any(self.link_rate_3g[n] for n in ready):
+        if rate == RATE_3G and not any(self.fast(n) for n in ready):
             return RESP_REJECT_RATE
         return None
 
@@ -257,7 +258,18 @@ class Expander:
         self.link_ready[phy] = ready
         if rate_3g is not None:
             self.link_rate_3g[phy] = rate_3g
+        self.judge_waiting()
 
+    def set_mode(self, slow):
+        """Change between the 3.0 Gbps and 1.5 Gbps modes, with link_rate as it was."""
+        self.slow_mode = slow
+        self.judge_waiting()
+
+    def fast(self, phy):
+        """In 1.5 Gbps mode every phy counts as 1.5 Gbps, whatever link_rate says."""
+        return self.link_rate_3g[phy] and not self.slow_mode
+
+    def judge_waiting(self):
         for n in range(PHYS):
             entry = self.phys[n]
             if entry.state != "waiting":
@@ -273,7 +285,7 @@ class Expander:
     def usable(self, phy, request):
         """A phy that can carry the request, idle or not."""
         return (self.port_map[phy] == self.phys[request].port and self.link_ready[phy]
-                and (self.link_rate_3g[phy] or self.phys[request].frame.rate == RATE_1G5))
+                and (self.fast(phy) or self.phys[request].frame.rate == RATE_1G5))
 
     def awt(self, phy):
         entry = self.phys[phy]
@@ -395,7 +407,7 @@ class Expander:
         if entry.state not in ("source", "destination"):
             return False
         source = phy if entry.state == "source" else entry.partner
-        return self.phys[source].frame.rate == RATE_1G5 and self.link_rate_3g[phy]
+        return self.phys[source].frame.rate == RATE_1G5 and self.fast(phy)
 
     # Pathway blockage
 

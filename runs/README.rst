@@ -109,6 +109,8 @@ Record                                       Subject
                                              copy, not applied)
 `function_9 <function_9.rst>`_               Seven RTL repairs, their directed cases, mutants and the
                                              cell count
+`function_10 <function_10.rst>`_             The link rate taken as 1.5 Gbps in 1.5 Gbps mode, and its
+                                             directed case
 `clock_merge_1 <clock_merge_1.rst>`_         The test clock merged into the clock switches
 `rate_switch_1 <rate_switch_1.rst>`_         The rate switch simulation as a delivered result
 `eco_8 <eco_8.rst>`_                         Useful skew held to the tree limits, one trial round

@@ -188,6 +188,8 @@ module conn_cases_tb;
     int received_by_dest;
     int forwarded_phy;
     int forwarded_awt;
+    int lost_by_source;
+    int lost_by_dest;
   } request_t;
 
   // Inputs still to present, a ring per phy
@@ -230,6 +232,12 @@ module conn_cases_tb;
   int presenting_serial [PHYS];
   int response_count [PHYS][16];
   int dest_closed_cycle [PHYS];
+
+  // Pacing of 1.5 Gbps connections
+  bit half_rate [PHYS];
+  bit gap_due [PHYS];
+  int data_presented [PHYS];
+  realtime last_rise = 0.0;
 
   int link_cycle = 0;
   bit tracing = 1'b0;
@@ -326,7 +334,8 @@ module conn_cases_tb;
     for (int d = 0; d < 7; d++) push_item(phy, 1'b1, 1'b1, {1'b0, body[d]}, 3'd0);
     requests[serial] = '{made_cycle: -1, won_cycle: -1, accept_cycle: -1, end_cycle: -1, end_code: 0, accepted: 1'b0,
                          source_closed: 1'b0, dest_closed: 1'b0, broken: 1'b0, received_by_source: 0,
-                         received_by_dest: 0, forwarded_phy: -1, forwarded_awt: -1};
+                         received_by_dest: 0, forwarded_phy: -1, forwarded_awt: -1, lost_by_source: -1,
+                         lost_by_dest: -1};
     return serial;
   endfunction
 
@@ -404,19 +413,25 @@ module conn_cases_tb;
   endfunction
 
   // Drive one item per phy and link cycle
+  // A phy that carries a 1.5 Gbps connection leaves a cycle out after each
+  // dword while its link_rate is 1 or the link clock runs at 3.0 Gbps. The
+  // first edge after the clock stopped is taken as 3.0 Gbps, which can only
+  // add a gap.
   always @(posedge link_clk_out) begin
+    bit fast_clock;
+    fast_clock = $realtime - last_rise < 20.0 || $realtime - last_rise > 40.0;
+    last_rise = $realtime;
     #2.0;
     for (int p = 0; p < PHYS; p++) begin
       item_t item;
+      item = '0;
       if (ring_head[p] != ring_tail[p]) begin
         item = ring[p][ring_head[p] % RING];
-        ring_head[p]++;
-      end else begin
-        item.valid = 1'b0;
-        item.open = 1'b0;
-        item.dword = 33'h0;
-        item.event_code = 3'd0;
+        if (gap_due[p] && item.valid && !item.open) item = '0;
+        else ring_head[p]++;
       end
+      gap_due[p] = half_rate[p] && (link_rate[p] || fast_clock) && item.valid && !item.open;
+      if (item.valid && !item.open) data_presented[p]++;
       if (item.valid && item.open) begin
         if (presenting_index[p] == 0) presenting_serial[p] = int'(item.dword[7:0]);
         presented(p, item);
@@ -542,21 +557,27 @@ module conn_cases_tb;
     serial = int'(dword[23:16]);
     index = int'(dword[15:0]);
     if (dest_state[phy] != DEST_NONE) begin
-      if (serial != dest_serial[phy])
+      if (serial != dest_serial[phy]) begin
         fail($sformatf("phy %0d: dword %h of request %0d reached the destination of request %0d", phy, dword,
                        serial, dest_serial[phy]));
-      else if (index != next_index_from_source[phy])
+      end else if (index != next_index_from_source[phy]) begin
         fail($sformatf("phy %0d: dword %0d of request %0d, expected %0d", phy, index, serial,
                        next_index_from_source[phy]));
+        if (index > next_index_from_source[phy] && requests[serial].lost_by_dest < 0)
+          requests[serial].lost_by_dest = next_index_from_source[phy];
+      end
       next_index_from_source[phy] = index + 1;
       requests[serial].received_by_dest++;
     end else if (own_state[phy] == OWN_OPEN) begin
-      if (serial != own_serial[phy])
+      if (serial != own_serial[phy]) begin
         fail($sformatf("phy %0d: dword %h of request %0d reached the source of request %0d", phy, dword, serial,
                        own_serial[phy]));
-      else if (index != next_index_from_dest[phy])
+      end else if (index != next_index_from_dest[phy]) begin
         fail($sformatf("phy %0d: dword %0d of request %0d, expected %0d", phy, index, serial,
                        next_index_from_dest[phy]));
+        if (index > next_index_from_dest[phy] && requests[serial].lost_by_source < 0)
+          requests[serial].lost_by_source = next_index_from_dest[phy];
+      end
       next_index_from_dest[phy] = index + 1;
       requests[serial].received_by_source++;
     end else if (own_state[phy] == OWN_WON) begin
@@ -679,6 +700,9 @@ module conn_cases_tb;
       source_dwords[p] = 4;
       stream_after_won[p] = 0;
       dest_closed_cycle[p] = -1;
+      half_rate[p] = 1'b0;
+      gap_due[p] = 1'b0;
+      data_presented[p] = 0;
       link_ready[p] = p < 8 + hosts;
       link_rate[p] = 1'b1;
       for (int c = 0; c < 16; c++) response_count[p][c] = 0;
@@ -797,13 +821,17 @@ module conn_cases_tb;
     runs = 0;
     lossy = 0;
     for (int slow = 0; slow < 2; slow++) begin
-      if (slow == 1) set_rate(1'b1);
+      // Every phy reports 1.5 Gbps in 1.5 Gbps mode
+      if (slow == 1) begin
+        set_rate(1'b1);
+        for (int p = 0; p < PHYS; p++) link_rate[p] = 1'b0;
+      end
       for (int early = early_first; early <= early_last; early++) begin
         for (int after = early > 0 ? early - 1 : 0; after <= 12; after++) begin
           errors_at_start = case_errors;
           total = early + 20;
           add_plan(6, make_plan(ANSWER_ACCEPT, 1, 20, 1'b1, early, after));
-          serial = push_open(3, drive_address(6));
+          serial = push_open(3, drive_address(6), slow ? 4'h8 : 4'h9);
           wait_idle(40.0);
           runs++;
           if (requests[serial].received_by_source != total || requests[serial].accept_cycle < 0
@@ -1278,6 +1306,122 @@ module conn_cases_tb;
     end_case(reason);
   endtask
 
+  // A 1.5 Gbps connection across a change to 1.5 Gbps
+  // Variant 0 streams from drive 3 to drive 4 and back while the rate
+  // changes. Variant 1 has drive 7 wait for drive 2 across the change and
+  // streams once the request is granted.
+  localparam int PACED_STREAM = 400;
+
+  task automatic wait_link_restart();
+    realtime last = $realtime;
+    forever begin
+      @(posedge link_clk_out);
+      if ($realtime - last > 40.0) break;
+      last = $realtime;
+    end
+  endtask
+
+  // Name the first dword of one direction that never arrived
+  function automatic string stream_loss(int receiver, int sender, int received, int lost, int before_restart);
+    string after = "";
+    if (lost < 0 && received == PACED_STREAM) return "";
+    if (lost < 0 && received > PACED_STREAM)
+      return $sformatf("phy %0d received %0d dwords of the %0d that phy %0d sent", receiver, received, PACED_STREAM,
+                       sender);
+    if (lost < 0) lost = received;
+    if (before_restart >= 0 && lost >= before_restart)
+      after = $sformatf(", %0d after the link clock restarted", lost - before_restart);
+    return $sformatf("phy %0d received %0d of the %0d dwords that phy %0d sent, first lost dword %0d%s", receiver,
+                     received, PACED_STREAM, sender, lost, after);
+  endfunction
+
+  task automatic case_rate_change_pacing(int variant);
+    int serial, held, source, dest, source_before, dest_before;
+    string to_source, to_dest;
+    string reason = "";
+    source = variant == 0 ? 3 : 7;
+    dest = variant == 0 ? 4 : 2;
+    source_before = -1;
+    dest_before = -1;
+    start_case(variant == 0 ? "rate_change_pacing" : "rate_change_pacing_wait");
+    half_rate[source] = 1'b1;
+    half_rate[dest] = 1'b1;
+    source_dwords[source] = PACED_STREAM;
+
+    if (variant == 0) begin
+      // Open drive 4, a 1.5 Gbps link, and change the rate mid-stream
+      link_rate[4] = 1'b0;
+      wait_link(8);
+      add_plan(4, make_plan(ANSWER_ACCEPT, 2, PACED_STREAM));
+      serial = push_open(3, drive_address(4), 4'h8);
+      while (own_state[3] != OWN_OPEN && requests[serial].end_cycle < 0) @(sampled);
+      wait_link(40);
+      if (!sanity) begin
+        fork
+          set_rate(1'b1);
+          begin
+            wait_link_restart();
+            source_before = data_presented[3];
+            dest_before = data_presented[4];
+          end
+        join
+        note($sformatf("stream crossed the restart after phy 3 presented %0d and phy 4 %0d of %0d dwords",
+                       source_before, dest_before, PACED_STREAM));
+        if (source_before > PACED_STREAM - 50 || dest_before > PACED_STREAM - 50)
+          fail("the streams were nearly over when the link clock restarted");
+      end
+    end else begin
+      // Hold drive 2 in a connection from drive 5
+      add_plan(2, make_plan(ANSWER_ACCEPT, 2, 0, 1'b0));
+      source_dwords[5] = -1;
+      held = push_open(5, drive_address(2));
+      while (own_state[5] != OWN_OPEN && requests[held].end_cycle < 0) @(sampled);
+
+      // Let drive 7 wait for drive 2 across the change
+      add_plan(2, make_plan(ANSWER_ACCEPT, 2, PACED_STREAM));
+      serial = push_open(7, drive_address(2), 4'h8);
+      while (requests[serial].made_cycle < 0) @(sampled);
+      wait_link(20);
+      if (!sanity) set_rate(1'b1);
+      if (requests[serial].forwarded_phy >= 0) fail("drive 7's OPEN was forwarded while drive 2 was busy");
+
+      // Free drive 2, which comes back at 1.5 Gbps
+      push_event(2, EVENT_CLOSE);
+      push_event(5, EVENT_CLOSE);
+      while (response_count[2][CLOSED] == 0) @(sampled);
+      wait_link(1);
+      #1.0;
+      link_rate[2] = 1'b0;
+      while (response_count[5][CLOSED] == 0) @(sampled);
+      wait_link(1);
+      #1.0;
+      link_rate[5] = 1'b0;
+      note("drive 2 idle at link_rate 0");
+    end
+
+    // Report 1.5 Gbps on every idle phy
+    if (!sanity)
+      for (int p = 0; p < PHYS; p++)
+        if (own_state[p] == OWN_NONE && dest_state[p] == DEST_NONE && ring_head[p] == ring_tail[p]) link_rate[p] = 1'b0;
+
+    wait_idle(100.0);
+    note($sformatf("stream of %0d dwords each way: phy %0d received %0d, phy %0d received %0d, request ended with %s",
+                   PACED_STREAM, source, requests[serial].received_by_source, dest, requests[serial].received_by_dest,
+                   response_name(requests[serial].end_code)));
+    if (requests[serial].accept_cycle < 0 || requests[serial].end_code != CLOSED) begin
+      reason = $sformatf("drive %0d's request ended with %s", source, response_name(requests[serial].end_code));
+      fail(reason);
+    end else begin
+      to_source = stream_loss(source, dest, requests[serial].received_by_source, requests[serial].lost_by_source,
+                              dest_before);
+      to_dest = stream_loss(dest, source, requests[serial].received_by_dest, requests[serial].lost_by_dest,
+                            source_before);
+      reason = to_source == "" ? to_dest : to_dest == "" ? to_source : {to_source, ", and ", to_dest};
+      if (reason != "") fail(reason);
+    end
+    end_case(reason);
+  endtask
+
   // Run the cases named by +case=, or all of them
   initial begin
     string only;
@@ -1315,6 +1459,15 @@ module conn_cases_tb;
     end
     if (only == "all" || only == "reset_sram_pins") begin
       case_reset_sram_pins();
+      ran++;
+    end
+    if (only == "all" || only == "rate_change_pacing") begin
+      case_rate_change_pacing(0);
+      case_rate_change_pacing(1);
+      ran++;
+    end
+    if (only == "rate_change_pacing_wait") begin
+      case_rate_change_pacing(1);
       ran++;
     end
     if (only == "link_state_cross") begin

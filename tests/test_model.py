@@ -189,6 +189,28 @@ def test_r9_idle_phy_must_carry_the_rate():
     assert model.responses[6] == [ax.RESP_REJECT_RATE]
 
 
+def test_slow_mode_takes_every_phy_as_1g5():
+    model = shelf()
+    model.link_rate_3g[4] = False
+    connect(model, 3, drive(3), 4, drive(4), rate=ax.RATE_1G5)
+    assert model.paced(3) and not model.paced(4)
+    model.set_mode(True)
+    assert not model.paced(3) and not model.paced(4)
+
+    # A 3.0 Gbps OPEN, new or waiting, has no phy fast enough
+    model = shelf()
+    connect(model, 6, drive(6), 5, drive(5))
+    model.open(0, opening(drive(0), drive(5)))
+    assert model.phys[0].state == "waiting"
+    model.set_mode(True)
+    assert model.responses[0] == [ax.RESP_REJECT_RATE]
+    model.open(1, opening(drive(1), drive(2)))
+    assert model.responses[1] == [ax.RESP_REJECT_RATE]
+    model.open(7, opening(drive(7), drive(2), rate=ax.RATE_1G5))
+    assert model.responses[7] == [ax.RESP_ARB_WON]
+    assert not model.paced(7)
+
+
 def test_r10_equal_hosts_tie_on_phy_number():
     model = shelf()
     model.open_together([(9, opening(HOST, drive(3))), (8, opening(HOST, drive(3)))])
