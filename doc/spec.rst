@@ -264,7 +264,12 @@ Model checking found each of these cases.
 **Rate matching.** The manager sets a pace flag for each phy of a
 1.5 Gbps connection whose link rate is 3.0 Gbps. The port unit's tx side
 then presents a dword on every other link cycle, and the link layer inserts
-ALIGN between them.
+ALIGN between them. In 1.5 Gbps mode the link clock is the 1.5 Gbps dword
+clock, so the top level masks the synchronized link rates with the fabric's
+mode (``fabric_on_b``) before the manager and the route lookup take them in.
+A phy that keeps ``link_rate`` 1 across a change to 1.5 Gbps mode, because
+it carries a request or a pathway, is then neither paced nor offered a
+3.0 Gbps connection.
 
 Broadcast
 ---------
