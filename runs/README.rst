@@ -66,6 +66,8 @@ Run                            Stage reached      WNS (ns) TNS (ns) Hold (ns) Ov
 `signoff_12 <signoff_12.rst>`_ global route       -0.523   -17.9    (i)       0 edges   not run
 `signoff_12 <signoff_12.rst>`_ sign-off, routed   -0.312   -8.152   +0.030              0 (g)
 `signoff_12 <signoff_12.rst>`_ sign-off, FAIL     -1.977   -25.41   +0.037              0 (g)
+`signoff_13 <signoff_13.rst>`_ global route       -1.306   -80.5    (i)       0 edges   not run
+`signoff_13 <signoff_13.rst>`_ routed (o)         -1.090   -59.5    +0.048              0 (o)
 ============================== ================== ======== ======== ========= ========= ======= ==========
 
 (a) Both the trial of commit fbfd86e and the frozen RTL, still in the
@@ -93,6 +95,10 @@ gives sign-off's figures.
 repair's own last line, 1,080 failing endpoints; the region was not kept.
 (n) The flow with the register pull at placement; the ECO's first report
 on the routed design, with the flow's extraction.
+(o) The routed design, read by the first ECO round with its own
+extraction before its edits; the router's count after two antenna
+rounds, with no DRC deck run. The run stopped in that round's detailed
+route.
 
 Records of the other checks:
 
@@ -185,5 +191,6 @@ Port register from its mean        0.609 ns        ``signoff_5``      0.527 ns
 Strict antenna deck markers        0               ``antenna_1``      62
 ================================== =============== ================== ===============
 
-The floorplan picture ``floorplan_1.png`` in the README was drawn from the
-final layout's database by ``flow/floorplan_image.py``.
+The floorplan picture ``floorplan_1.png`` was drawn from the final layout
+of ``signoff_8`` by ``flow/floorplan_image.py``; the README shows
+``signoff_13.png``, the routed design of ``signoff_13`` before its ECO.
