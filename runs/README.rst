@@ -97,8 +97,8 @@ repair's own last line, 1,080 failing endpoints; the region was not kept.
 on the routed design, with the flow's extraction.
 (o) The routed design, read by the first ECO round with its own
 extraction before its edits; the router's count after two antenna
-rounds, with no DRC deck run. The run stopped in that round's detailed
-route.
+rounds, with no DRC deck run. The run stopped in that round's diode
+stage.
 
 Records of the other checks:
 

@@ -4,8 +4,8 @@ Fifth closing run: the layout of the RTL of commit 6de2eee
 ``RECORD=1 make`` on commit 9ec1991 (RTL of commit 6de2eee) in a new
 checkout with an empty build folder, so that every stage ran from
 synthesis on. The flow ran at twelve threads, the ECO at eight. The run
-was stopped in the detailed route of its first ECO round, about 5 hours
-50 minutes after its start, when the session's time was up; the second ECO
+was stopped in the diode stage of its first ECO round, about 5 hours
+45 minutes after its start, when the session's time was up; the second ECO
 round, the sign-off run on the final layout and the hand-off views were
 not reached, so this layout has no sign-off verdict. An earlier start of the same run on commit 6de2eee reached the
 end of its detailed route and was cut off with its machine in its first
@@ -31,7 +31,9 @@ Detailed route           1:33:34   0 violations after 17 passes, clean after
 ECO round 1, to its      about 60  setup -1.090 ns and hold +0.048 ns on the
 detailed route           min       routed design with its extraction;
                                    forecast setup +0.017 ns, 0 failing
-                                   endpoints; stopped in its detailed route
+                                   endpoints; detailed route of the
+                                   changed nets clean (0 violations);
+                                   stopped in its diode stage
 ======================== ========= ===========================================
 
 The earlier start read fab_a -0.419 ns at placement, put 623 hold buffers
@@ -127,6 +129,15 @@ wire at 2.07 ns of slew, and one buffer beside it took the endpoint from
 gates, each within the ECO's tree limits. The forecast's hold figure
 (-0.429 ns) was not traced; in ``signoff_12`` the forecast read -0.212 ns
 and sign-off read hold met.
+
+The round's detailed route of the changed nets reached 0 violations in
+three passes. Its diode stage (``flow/antenna_strict.tcl``) found 17 of
+226,651 gates within 2% of the antenna limit and was routing 16 nets
+again when the run was stopped::
+
+   antenna_strict: 226651 gates checked, 17 within 2.0% of the limit
+   antenna_strict: round 1
+   antenna_strict: 16 nets to route again
 
 Project scripts run beside the ECO
 ----------------------------------
