@@ -598,6 +598,7 @@ module ammer_xbar
       .link_all_rst_n     (all_rst_n_link),
       .link_enable        (link_enable),
       .link_clear         (link_clear),
+      .link_fast          (link_on_a),
       .rx_dword           (phy_rx_dword[phy]),
       .rx_valid           (phy_rx_valid[phy]),
       .rx_open            (phy_rx_open[phy]),

@@ -876,7 +876,7 @@ module ax_conn_manager
       for (int p = 0; p < PHYS; p++) begin
         partner_valid[p] <= routing[p] || carrying[p];
         partner[p] <= encode(in_path[p] ? path[p] : source_of[p]);
-        pace[p] <= link_rate_q[p] && (in_path[p] && !rate_3g[p] || |(source_of[p] & ~rate_3g));
+        pace[p] <= in_path[p] && !rate_3g[p] || |(source_of[p] & ~rate_3g);
         req_ack[p] <= terminate[p];
       end
     end
