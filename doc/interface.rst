@@ -242,8 +242,9 @@ Otherwise the request waits for arbitration. Rules 3 and 4 are applied
 again while it waits. Once no phy of the port has been ready at a rate
 usable for the request for 1 to 2 us, the request receives
 REJECT_NO_DESTINATION if no phy of the port has ``link_ready`` set, or else
-REJECT_RATE. A phy that is down for less than 1 us, as when it comes back at
-a new rate, is judged by the state in which it comes back.
+REJECT_RATE. Across a rate change this can take from 0.5 to 3 us. A phy
+that is down for less than 1 us, as when it comes back at a new rate, is
+judged by the state in which it comes back.
 
 Arbitration
 ~~~~~~~~~~~
@@ -314,7 +315,9 @@ In 3.0 Gbps mode, a connection at 1.5 Gbps on a phy whose link rate is 3.0
 Gbps presents a tx dword on every other link cycle, with ``tx_valid`` low in
 between. The link layer inserts ALIGN there. The forwarded OPEN is paced like
 the dwords after it. The link layer presents rx dwords of such a connection at
-most every other cycle.
+most every other cycle. After a change to 3.0 Gbps mode the pacing holds from
+the second edge of ``link_clk_out`` on, so a dword in the first link cycle
+after the restart is followed by a cycle with ``tx_valid`` low.
 
 Broadcasts
 ~~~~~~~~~~

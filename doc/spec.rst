@@ -261,15 +261,20 @@ OPEN_ACCEPT when it follows, so the order holds however the response and
 egress synchronizers resolve.
 Model checking found each of these cases.
 
-**Rate matching.** The manager sets a pace flag for each phy of a
-1.5 Gbps connection whose link rate is 3.0 Gbps. The port unit's tx side
-then presents a dword on every other link cycle, and the link layer inserts
-ALIGN between them. In 1.5 Gbps mode the link clock is the 1.5 Gbps dword
-clock, so the top level masks the synchronized link rates with the fabric's
-mode (``fabric_on_b``) before the manager and the route lookup take them in.
-A phy that keeps ``link_rate`` 1 across a change to 1.5 Gbps mode, because
-it carries a request or a pathway, is then neither paced nor offered a
-3.0 Gbps connection.
+**Rate matching.** The manager sets a pace level for each phy that carries a
+1.5 Gbps connection. The port unit paces the phy's tx side only while its
+link-side link rate is 3.0 Gbps and the link clock runs on its 3.0 Gbps
+source. It then presents a dword on every other link cycle, and the link layer
+inserts ALIGN between them. The port takes the source from the link switch's
+enable of source a (``u_link_switch`` ``on_a``), registered in the link
+domain. That enable changes only while the link clock is stopped, so the
+register holds the new mode from the first edge after a restart, two edges
+before a level from the fabric would pass its synchronizer. In 1.5 Gbps mode
+the link clock is the 1.5 Gbps dword clock, so the top level masks the
+synchronized link rates with the fabric's mode (``fabric_on_b``) before the
+manager and the route lookup take them in. A phy that keeps ``link_rate`` 1
+across a change to 1.5 Gbps mode, because it carries a request or a pathway,
+is then neither paced nor offered a 3.0 Gbps connection.
 
 Broadcast
 ---------
