@@ -236,6 +236,7 @@ module conn_cases_tb;
   // Pacing of 1.5 Gbps connections
   bit half_rate [PHYS];
   bit gap_due [PHYS];
+  bit paced_by_clock [PHYS];
   int data_presented [PHYS];
   realtime last_rise = 0.0;
 
@@ -416,7 +417,8 @@ module conn_cases_tb;
   // A phy that carries a 1.5 Gbps connection leaves a cycle out after each
   // dword while its link_rate is 1 or the link clock runs at 3.0 Gbps. The
   // first edge after the clock stopped is taken as 3.0 Gbps, which can only
-  // add a gap.
+  // add a gap. A phy with paced_by_clock set leaves the cycle out only at the
+  // 3.0 Gbps clock, whatever its link_rate, as the mode alone decides there.
   always @(posedge link_clk_out) begin
     bit fast_clock;
     fast_clock = $realtime - last_rise < 20.0 || $realtime - last_rise > 40.0;
@@ -427,10 +429,10 @@ module conn_cases_tb;
       item = '0;
       if (ring_head[p] != ring_tail[p]) begin
         item = ring[p][ring_head[p] % RING];
-        if (gap_due[p] && item.valid && !item.open) item = '0;
+        if (gap_due[p] && (fast_clock || !paced_by_clock[p]) && item.valid && !item.open) item = '0;
         else ring_head[p]++;
       end
-      gap_due[p] = half_rate[p] && (link_rate[p] || fast_clock) && item.valid && !item.open;
+      gap_due[p] = half_rate[p] && (paced_by_clock[p] || link_rate[p] || fast_clock) && item.valid && !item.open;
       if (item.valid && !item.open) data_presented[p]++;
       if (item.valid && item.open) begin
         if (presenting_index[p] == 0) presenting_serial[p] = int'(item.dword[7:0]);
@@ -588,12 +590,31 @@ module conn_cases_tb;
     end
   endfunction
 
+  // Spacing of tx dwords on paced phys
+  bit spacing_check [PHYS];
+  bit tx_valid_before [PHYS];
+  int spacing_faults [PHYS];
+  string spacing_first = "";
+
+  function automatic void check_spacing(int phy);
+    string message;
+    if (tx_valid[phy] && tx_valid_before[phy]) begin
+      message = $sformatf("phy %0d: tx_valid in consecutive link cycles %0d and %0d after the change to 3.0 Gbps mode",
+                          phy, link_cycle - 1, link_cycle);
+      if (spacing_first == "") spacing_first = message;
+      if (spacing_faults[phy] == 0) fail(message);
+      spacing_faults[phy]++;
+    end
+    tx_valid_before[phy] = tx_valid[phy];
+  endfunction
+
   // Sample the outputs one link cycle at a time
   always @(posedge link_clk_out) begin
     #1.0;
     link_cycle++;
     if (running) begin
       for (int p = 0; p < PHYS; p++) begin
+        if (spacing_check[p]) check_spacing(p);
         if (resp_valid[p] && resp[p] == 4'(OPEN_ACCEPT) && tx_valid[p] && !tx_open[p]) begin
           take_response(p, OPEN_ACCEPT);
           take_dword(p, tx_open[p], tx_dword[p]);
@@ -677,6 +698,7 @@ module conn_cases_tb;
     case_name = sanity ? {name, " sanity"} : name;
     case_errors = 0;
     first_error = "";
+    spacing_first = "";
     running = 1'b0;
     aborts_allowed = 1'b0;
     table_enable = 1'b0;
@@ -702,6 +724,10 @@ module conn_cases_tb;
       dest_closed_cycle[p] = -1;
       half_rate[p] = 1'b0;
       gap_due[p] = 1'b0;
+      paced_by_clock[p] = 1'b0;
+      spacing_check[p] = 1'b0;
+      tx_valid_before[p] = 1'b0;
+      spacing_faults[p] = 0;
       data_presented[p] = 0;
       link_ready[p] = p < 8 + hosts;
       link_rate[p] = 1'b1;
@@ -1422,6 +1448,92 @@ module conn_cases_tb;
     end_case(reason);
   endtask
 
+  // A 1.5 Gbps connection on 3.0 Gbps phys across a change to 3.0 Gbps
+  // Variant 0 starts in 3.0 Gbps mode and changes to 1.5 Gbps and back while
+  // drive 4 and drive 1 stream. Variant 1 starts in 1.5 Gbps mode. Both phys
+  // keep link_rate 1 throughout.
+  task automatic case_rate_change_back(int variant);
+    int serial, source_before, dest_before, slow_source, slow_dest;
+    string to_source, to_dest, spacing;
+    string reason = "";
+    source_before = -1;
+    dest_before = -1;
+    start_case(variant == 0 ? "rate_change_back" : "rate_change_back_slow", 4);
+    if (variant == 1) set_rate(1'b1);
+    half_rate[1] = 1'b1;
+    half_rate[4] = 1'b1;
+    paced_by_clock[1] = 1'b1;
+    paced_by_clock[4] = 1'b1;
+
+    // Open drive 1 at 1.5 Gbps and stream both ways
+    source_dwords[4] = PACED_STREAM;
+    add_plan(1, make_plan(ANSWER_ACCEPT, 2, PACED_STREAM));
+    serial = push_open(4, drive_address(1), 4'h8);
+    while (own_state[4] != OWN_OPEN && requests[serial].end_cycle < 0) @(sampled);
+    wait_link(40);
+
+    // Go to 1.5 Gbps mode first in variant 0
+    if (variant == 0 && !sanity) begin
+      fork
+        set_rate(1'b1);
+        begin
+          wait_link_restart();
+          slow_source = data_presented[4];
+          slow_dest = data_presented[1];
+        end
+      join
+      note($sformatf("stream crossed the restart at 37.5 MHz after phy 4 presented %0d and phy 1 %0d of %0d dwords",
+                     slow_source, slow_dest, PACED_STREAM));
+      wait_link(100);
+    end
+
+    // Change to 3.0 Gbps and watch tx_valid from the first edge on
+    if (!sanity) begin
+      fork
+        set_rate(1'b0);
+        begin
+          wait_link_restart();
+          spacing_check[1] = 1'b1;
+          spacing_check[4] = 1'b1;
+          source_before = data_presented[4];
+          dest_before = data_presented[1];
+        end
+      join
+      note($sformatf("stream crossed the restart at 75 MHz after phy 4 presented %0d and phy 1 %0d of %0d dwords",
+                     source_before, dest_before, PACED_STREAM));
+      if (source_before > PACED_STREAM - 50 || dest_before > PACED_STREAM - 50)
+        fail("the streams were nearly over when the link clock restarted at 75 MHz");
+    end else if (variant == 0) begin
+      spacing_check[1] = 1'b1;
+      spacing_check[4] = 1'b1;
+    end
+
+    // Check spacing and loss once the pathway has ended
+    wait_idle(100.0);
+    spacing_check[1] = 1'b0;
+    spacing_check[4] = 1'b0;
+    note($sformatf("stream of %0d dwords each way: phy 4 received %0d, phy 1 received %0d, request ended with %s",
+                   PACED_STREAM, requests[serial].received_by_source, requests[serial].received_by_dest,
+                   response_name(requests[serial].end_code)));
+    note($sformatf("tx_valid in consecutive link cycles at 3.0 Gbps: %0d times on phy 1, %0d on phy 4",
+                   spacing_faults[1], spacing_faults[4]));
+    if (requests[serial].accept_cycle < 0 || requests[serial].end_code != CLOSED) begin
+      reason = $sformatf("drive 4's request ended with %s", response_name(requests[serial].end_code));
+      fail(reason);
+    end else begin
+      to_source = stream_loss(4, 1, requests[serial].received_by_source, requests[serial].lost_by_source, dest_before);
+      to_dest = stream_loss(1, 4, requests[serial].received_by_dest, requests[serial].lost_by_dest, source_before);
+      reason = to_source == "" ? to_dest : to_dest == "" ? to_source : {to_source, ", and ", to_dest};
+      if (reason != "") fail(reason);
+    end
+    if (spacing_faults[1] + spacing_faults[4] != 0) begin
+      spacing = $sformatf("%0d consecutive tx dword pairs on phy 1 and %0d on phy 4, first %s", spacing_faults[1],
+                          spacing_faults[4], spacing_first);
+      reason = reason == "" ? spacing : {spacing, ", and ", reason};
+    end
+    end_case(reason);
+  endtask
+
   // Run the cases named by +case=, or all of them
   initial begin
     string only;
@@ -1468,6 +1580,15 @@ module conn_cases_tb;
     end
     if (only == "rate_change_pacing_wait") begin
       case_rate_change_pacing(1);
+      ran++;
+    end
+    if (only == "all" || only == "rate_change_back") begin
+      case_rate_change_back(0);
+      case_rate_change_back(1);
+      ran++;
+    end
+    if (only == "rate_change_back_slow") begin
+      case_rate_change_back(1);
       ran++;
     end
     if (only == "link_state_cross") begin

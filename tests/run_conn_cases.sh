@@ -71,7 +71,7 @@ build skew_sync tests/ax_sync_skew.sv -DCONN_SYNC_SKEW
 
 # Run the cases named on the command line, or all of them
 all=(dest_before_accept wait_port_down collision_awt mixed_rate_grant collision_late_break reset_sram_pins
-     rate_change_pacing link_state_cross)
+     rate_change_pacing rate_change_back link_state_cross)
 cases=("$@")
 (( ${#cases[@]} )) || cases=("${all[@]}")
 status=0
