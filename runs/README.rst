@@ -117,6 +117,8 @@ Record                                       Subject
                                              cell count
 `function_10 <function_10.rst>`_             The link rate taken as 1.5 Gbps in 1.5 Gbps mode, and its
                                              directed case
+`function_11 <function_11.rst>`_             Pacing from the first link cycles after a change to 3.0 Gbps
+                                             mode, and its directed case
 `clock_merge_1 <clock_merge_1.rst>`_         The test clock merged into the clock switches
 `rate_switch_1 <rate_switch_1.rst>`_         The rate switch simulation as a delivered result
 `eco_8 <eco_8.rst>`_                         Useful skew held to the tree limits, one trial round
