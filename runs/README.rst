@@ -68,6 +68,8 @@ Run                            Stage reached      WNS (ns) TNS (ns) Hold (ns) Ov
 `signoff_12 <signoff_12.rst>`_ sign-off, FAIL     -1.977   -25.41   +0.037              0 (g)
 `signoff_13 <signoff_13.rst>`_ global route       -1.306   -80.5    (i)       0 edges   not run
 `signoff_13 <signoff_13.rst>`_ routed (o)         -1.090   -59.5    +0.048              0 (o)
+`signoff_14 <signoff_14.rst>`_ global route       -1.407   -87.6    (i)       0 edges   not run
+`signoff_14 <signoff_14.rst>`_ routed (p)         -1.071   -40.5    +0.091              0 (p)
 ============================== ================== ======== ======== ========= ========= ======= ==========
 
 (a) Both the trial of commit fbfd86e and the frozen RTL, still in the
@@ -99,6 +101,8 @@ on the routed design, with the flow's extraction.
 extraction before its edits; the router's count after two antenna
 rounds, with no DRC deck run. The run stopped in that round's diode
 stage.
+(p) As (o), on the RTL of e945edc, after three antenna rounds. The run
+stopped in the first ECO round, whose forecast read setup +0.056 ns.
 
 Records of the other checks:
 
