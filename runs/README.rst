@@ -102,7 +102,8 @@ extraction before its edits; the router's count after two antenna
 rounds, with no DRC deck run. The run stopped in that round's diode
 stage.
 (p) As (o), on the RTL of e945edc, after three antenna rounds. The run
-stopped in the first ECO round, whose forecast read setup +0.056 ns.
+stopped in the first ECO round's diode stage; that round's forecast read
+setup +0.056 ns.
 
 Records of the other checks:
 

@@ -7,8 +7,8 @@ threads, the ECO at eight. The RTL differs from that of ``signoff_13`` in
 the pacing of the port units (``runs/function_11.rst``): twelve registers
 more and a simpler pace level in the manager.
 
-The run was stopped in its first ECO round when the session's time was up,
-about 5 hours 50 minutes after its start. The second ECO round, the
+The run was stopped in the diode stage of its first ECO round when the
+session's time was up, about 5 hours 35 minutes after its start. The second ECO round, the
 sign-off run on the final layout, the project's scripts that read it and
 the hand-off views were not reached, so this layout has no sign-off
 verdict.
@@ -30,10 +30,12 @@ Global route             1:30:19   0 overflow; 5,975 hold buffers; setup
 Detailed route           1:41:53   0 violations after 12 passes (46,958
                                    after the first), clean after 3 antenna
                                    rounds (112, 6, then 1 net)
-ECO round 1              stopped   setup -1.071 ns and hold +0.091 ns on the
-                                   routed design with its extraction;
+ECO round 1, to its      about 75  setup -1.071 ns and hold +0.091 ns on the
+diode stage              min       routed design with its extraction;
                                    forecast setup +0.056 ns, hold
-                                   -0.099 ns, 0 failing endpoints
+                                   -0.099 ns, 0 failing endpoints;
+                                   detailed route of the changed nets
+                                   clean; stopped in its diode stage
 ======================== ========= ===========================================
 
 Placed timing
@@ -152,6 +154,15 @@ and sign-off's extraction must confirm. The fabric tree of this run is
 0.39 ns longer at its latest register than the 2.192 ns that the same
 round read in ``signoff_13``.
 
+The round's detailed route of the changed nets reached 0 violations in
+its seventh pass. Its diode stage (``flow/antenna_strict.tcl``) found 31 of
+230,594 gates within 2% of the antenna limit and was routing 30 nets again
+when the run was stopped::
+
+   antenna_strict: 230594 gates checked, 31 within 2.0% of the limit
+   antenna_strict: round 1
+   antenna_strict: 30 nets to route again
+
 The layout
 ----------
 
@@ -164,8 +175,7 @@ The layout
 What was not run
 ----------------
 
-The detailed route of the ECO's changed nets and its diode stage, the
-second ECO round, the whole sign-off run, scan shift, the routed clock
+The rest of the first ECO round's diode stage, the second ECO round, the whole sign-off run, scan shift, the routed clock
 tree figures, the strict antenna deck and the hand-off views. The build
 folder stays outside the checkout; where it is kept, ``make`` in the same
 checkout resumes at the ECO, since every earlier stage's inputs are
