@@ -89,14 +89,18 @@ estimate_parasitics -placement
 # In shift every port is timed against the mean arrival of the tck
 # registers. Outputs launched low in the APB tree missed their hold
 # (apb_ready by 0.7 ps, runs/signoff_3.rst, and 22 bits of apb_rdata by up
-# to 0.030 ns, runs/signoff_10.rst), and link_rst_n, whose first
-# synchronizer stage is clocked late in the link tree, missed its removal
-# by 0.110 ns (runs/signoff_10.rst). The flow's constraints time these
+# to 0.030 ns, runs/signoff_10.rst). The resets reach synchronizer stages
+# clocked late in their trees: link_rst_n missed its removal by 0.110 ns
+# (runs/signoff_10.rst), and apb_rst_n and fab_rst_n by 0.035 and 0.026 ns
+# at the fast corner on the routed design of runs/signoff_14.rst
+# (u_all_fab_reset and u_fab_reset). The flow's constraints time these
 # ports in func3g only, where the APB budget leaves each output several
-# nanoseconds of setup and the reset is asynchronous. A delay cell goes
-# between each port and its net's cells, the shortest at each APB output
-# and the longest at link_rst_n, and the ECO stops if an output would keep
-# less than 0.5 ns of setup. A second round finds the first round's cells.
+# nanoseconds of setup and each reset is bounded by one fabric period
+# (4.4 ns of recovery slack or more at the slow corner there). A delay
+# cell goes between each port and its net's cells, the shortest at each
+# APB output and the longest at each reset, and the ECO stops if an output
+# would keep less than 0.5 ns of setup. A second round finds the first
+# round's cells.
 proc ::eco_port_delay { bterm cell } {
   set block [ord::get_db_block]
   set net [$bterm getNet]
@@ -123,7 +127,7 @@ foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   if { [string match apb_* $port] && [$bterm getIoType] eq "OUTPUT" } {
     incr port_delays [::eco_port_delay $bterm sg13g2_dlygate4sd1_1]
-  } elseif { $port eq "link_rst_n" } {
+  } elseif { $port in {link_rst_n apb_rst_n fab_rst_n} } {
     incr port_delays [::eco_port_delay $bterm sg13g2_dlygate4sd3_1]
   }
 }
