@@ -101,6 +101,9 @@ estimate_parasitics -placement
 # APB output and the longest at each reset, and the ECO stops if an output
 # would keep less than 0.5 ns of setup. A second round finds the first
 # round's cells.
+proc ::eco_is_port_buffer { inst } {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
 proc ::eco_port_delay { bterm cell } {
   set block [ord::get_db_block]
   set net [$bterm getNet]
@@ -132,6 +135,30 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "ECO: $port_delays delay cells at ports timed against the mean tck arrival"
+
+# A buffer at tck
+# The flow's port buffering leaves clock inputs out, and tck met the and2
+# gates of its two clock switches and the APB clock's test mux with no
+# buffer between; sign-off's electrical check asks for a buffer or pad at
+# each port that switches (port_buffers on the first round's layout of
+# runs/signoff_14.rst). An sg13g2_buf_8 beside the port drives them. Every
+# tck path in shift starts behind it, and shift times the ports against
+# the registers' own tck arrival.
+set tck_net [[$block findBTerm tck] getNet]
+set tck_buffered 0
+foreach iterm [$tck_net getITerms] {
+  if { [::eco_is_port_buffer [$iterm getInst]] } {
+    set tck_buffered 1
+  }
+}
+if { !$tck_buffered } {
+  set tck_box [[lindex [[$block findBTerm tck] getBPins] 0] getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$tck_net getName]] \
+    -location [list [expr { [$tck_box xMin] / double([$block getDbUnitsPerMicron]) }] \
+                    [expr { [$tck_box yMin] / double([$block getDbUnitsPerMicron]) }]] \
+    -buffer_name eco_tck_buffer -net_name eco_tck_net
+  puts "ECO: tck buffered"
+}
 
 # Chains of buffers in series
 # Setup repair strings buffers in series on side paths, each driving only
@@ -237,6 +264,270 @@ puts "ECO: slack with the chains removed"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+# Bring the enable of the manager's best-key clock gate to its loads
+# The scan unit's best key (u_manager.u_scan best_top and best_address, and
+# the manager's best_phy) sits behind one clock gate, which the tree splits
+# into a copy beside each cluster of its registers: on the first round's
+# layout of runs/signoff_14.rst, 40 copies, 36 of them on the west side
+# between x 35 and 805 um and 4 at best_phy in the north-east. The gate's
+# enable joins the key comparison, computed beside the west registers,
+# with a_valid, a_step and the job flags, and the placer put that join
+# beside the flag registers, 1,569 um from the copies' median. The
+# comparison's result crossed the die to the join, and the enable crossed
+# back through a tree of 24 buffers, 1.8 ns in all; every one of that
+# layout's 72 setup misses (-0.525 ns at sign-off) ends at a copy's enable.
+# The join's gates that feed only the join go to the copies' median, each
+# input from a driver further than 300 um gets an sg13g2_buf_8 beside that
+# driver, the old tree and its diodes are removed, and a new one is built:
+# an sg13g2_buf_8 beside each group of copies within a 250 um tile, an
+# sg13g2_buf_16 beside the join that drives them, and sg13g2_buf_16
+# repeaters about 700 um apart towards any group further than 1,000 um. A
+# round that finds the join within 400 um of the median leaves it.
+proc ::eco_xy { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+proc ::eco_apart { a b } {
+  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+}
+proc ::eco_net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+proc ::eco_is_plain_buffer { inst } {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+proc ::eco_pin_name { iterm } {
+  return "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+proc ::eco_take_join { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # The clock gates whose registers hold the best key
+  set gates {}
+  foreach inst [$block getInsts] {
+    if { ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    if { $gclk eq "NULL" } {
+      continue
+    }
+    foreach iterm [$gclk getITerms] {
+      if { [string match {u_manager.u_scan.best_address*} [[$iterm getInst] getName]] } {
+        lappend gates $inst
+        break
+      }
+    }
+  }
+  if { [llength $gates] == 0 } {
+    error "eco: no clock gate drives u_manager.u_scan.best_address"
+  }
+  # The join: the first cell ahead of the gates' enable that is no buffer
+  set join [::eco_net_driver [[[lindex $gates 0] findITerm GATE] getNet]]
+  while { $join ne "NULL" && [::eco_is_plain_buffer $join] } {
+    set join [::eco_net_driver [[$join findITerm A] getNet]]
+  }
+  if { $join eq "NULL" || [[$join getMaster] isSequential] } {
+    error "eco: the best-key clock gate's enable has no logic driver"
+  }
+  # The enable's buffer tree, its gate pins and its other loads
+  set tree {}
+  set gate_pins {}
+  set diodes {}
+  set others 0
+  set nets {}
+  foreach iterm [$join getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [::eco_is_plain_buffer $inst] } {
+        lappend tree $inst
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif { [string match sg13g2_slgcp_* $master] && [[$iterm getMTerm] getName] eq "GATE" } {
+        lappend gate_pins $iterm
+      } elseif { [string match sg13g2_antennanp $master] } {
+        lappend diodes $inst
+      } else {
+        incr others
+      }
+    }
+  }
+  set on_tree [lmap pin $gate_pins { $pin getInst }]
+  foreach gate $gates {
+    if { $gate ni $on_tree } {
+      error "eco: best-key clock gate [$gate getName] is not on the enable tree of [$join getName]"
+    }
+  }
+  set xs [lsort -integer [lmap p $gate_pins { lindex [::eco_xy [$p getInst]] 0 }]]
+  set ys [lsort -integer [lmap p $gate_pins { lindex [::eco_xy [$p getInst]] 1 }]]
+  set middle [expr { [llength $xs] / 2 }]
+  set target [list [lindex $xs $middle] [lindex $ys $middle]]
+  set distance [expr { [::eco_apart [::eco_xy $join] $target] / $dbu }]
+  puts [format "ECO: best-key enable from %s, %d clock gates (%d at best_address), %d tree buffers, %d other loads, %.0f um from the gates' median" \
+    [$join getName] [llength $gate_pins] [llength $gates] [llength $tree] $others $distance]
+  if { $distance <= 400 } {
+    return {}
+  }
+  # The join's gates that feed only the join, close to it
+  set cone [list $join]
+  set grown 1
+  while { $grown } {
+    set grown 0
+    foreach cell $cone {
+      foreach iterm [$cell getITerms] {
+        if { [$iterm isOutputSignal] || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+          continue
+        }
+        set driver [::eco_net_driver [$iterm getNet]]
+        if { $driver eq "NULL" || $driver in $cone || [[$driver getMaster] isSequential]
+             || [::eco_is_plain_buffer $driver] || [::eco_apart [::eco_xy $driver] [::eco_xy $join]] > 50 * $dbu } {
+          continue
+        }
+        set inside 1
+        foreach load [[$iterm getNet] getITerms] {
+          if { ![$load isOutputSignal] && [$load getInst] ni $cone } {
+            set inside 0
+          }
+        }
+        if { $inside } {
+          lappend cone $driver
+          set grown 1
+        }
+      }
+    }
+  }
+  # Strip the old tree and its diodes
+  foreach diode $diodes {
+    foreach iterm [$diode getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $diode
+  }
+  ::eco_remove_buffers [lmap b $tree { $b getName }]
+  # Move the cone to the median of the gates
+  set origin [::eco_xy $join]
+  foreach cell $cone {
+    set place [::eco_xy $cell]
+    set box [$cell getBBox]
+    $cell setLocation [expr { [lindex $target 0] + [lindex $place 0] - [lindex $origin 0] - ([$box xMax] - [$box xMin]) / 2 }] \
+      [expr { [lindex $target 1] + [lindex $place 1] - [lindex $origin 1] - ([$box yMax] - [$box yMin]) / 2 }]
+  }
+  set changed {}
+  # An input from far away gets a buffer beside its driver
+  set repeaters 0
+  foreach cell $cone {
+    foreach iterm [$cell getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      lappend changed [$net getName]
+      set driver [::eco_net_driver $net]
+      if { $driver eq "NULL" || $driver in $cone } {
+        continue
+      }
+      if { [::eco_apart [::eco_xy $driver] $target] <= 300 * $dbu
+           || [string match {sg13g2_buf_[18]6} [[$driver getMaster] getName]] || [[$driver getMaster] getName] eq "sg13g2_buf_8" } {
+        continue
+      }
+      set loads [lmap load [$net getITerms] { expr { [$load getInst] in $cone ? [::eco_pin_name $load] : [continue] } }]
+      set at [lmap c [::eco_xy $driver] { expr { $c / double($dbu) } }]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [string map {\\ ""} [$net getName]]] \
+        -load_pins [get_pins $loads] -location $at -buffer_name eco_take_in${repeaters}_ -net_name eco_take_in${repeaters}_net_
+      incr repeaters
+    }
+  }
+  # Group the gates by 250 um tiles, a buffer beside each group
+  set tiles {}
+  foreach pin $gate_pins {
+    set xy [::eco_xy [$pin getInst]]
+    set key "[expr { [lindex $xy 0] / (250 * $dbu) }] [expr { [lindex $xy 1] / (250 * $dbu) }]"
+    dict lappend tiles $key $pin
+  }
+  set root_net [get_nets [string map {\\ ""} [[[lindex $gate_pins 0] getNet] getName]]]
+  set group 0
+  set group_pins {}
+  foreach key [dict keys $tiles] {
+    set pins [dict get $tiles $key]
+    set sx 0
+    set sy 0
+    foreach pin $pins {
+      set xy [::eco_xy [$pin getInst]]
+      set sx [expr { $sx + [lindex $xy 0] }]
+      set sy [expr { $sy + [lindex $xy 1] }]
+    }
+    set at [list [expr { $sx / double([llength $pins]) / $dbu }] [expr { $sy / double([llength $pins]) / $dbu }]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $root_net -load_pins [get_pins [lmap p $pins { ::eco_pin_name $p }]] \
+      -location $at -buffer_name eco_take_g${group}_ -net_name eco_take_g${group}_net_
+    lappend group_pins [list [get_pins -of_objects [get_cells eco_take_g${group}_*] -filter "direction == input"] $at]
+    incr group
+  }
+  # A trunk buffer beside the join, a repeater halfway to a far group
+  set join_at [lmap c [::eco_xy $join] { expr { $c / double($dbu) } }]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net $root_net -load_pins [lmap g $group_pins { lindex $g 0 }] \
+    -location $join_at -buffer_name eco_take_trunk_ -net_name eco_take_trunk_net_
+  set trunk_net [get_nets -of_objects [get_pins -of_objects [get_cells eco_take_trunk_*] -filter "direction == output"]]
+  set far 0
+  foreach g $group_pins {
+    lassign $g pin at
+    set apart [expr { abs([lindex $at 0] - [lindex $join_at 0]) + abs([lindex $at 1] - [lindex $join_at 1]) }]
+    if { $apart <= 1000 } {
+      continue
+    }
+    # Repeaters about 700 um apart, from the group back to the trunk
+    set count [expr { int($apart / 700) }]
+    for { set k $count } { $k >= 1 } { incr k -1 } {
+      set share [expr { double($k) / ($count + 1) }]
+      set step_at [list [expr { [lindex $join_at 0] + $share * ([lindex $at 0] - [lindex $join_at 0]) }] \
+                        [expr { [lindex $join_at 1] + $share * ([lindex $at 1] - [lindex $join_at 1]) }]]
+      insert_buffer -buffer_cell sg13g2_buf_16 -net $trunk_net -load_pins $pin -location $step_at \
+        -buffer_name eco_take_far${far}_ -net_name eco_take_far${far}_net_
+      set pin [get_pins -of_objects [get_cells eco_take_far${far}_*] -filter "direction == input"]
+      incr far
+    }
+  }
+  foreach cell $cone {
+    foreach iterm [$cell getITerms] {
+      if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } {
+        lappend changed [[$iterm getNet] getName]
+      }
+    }
+  }
+  puts [format "ECO: best-key enable: %d cells moved %.0f um to (%.1f, %.1f), %d input buffers, %d group buffers, %d far buffers, %d diodes removed" \
+    [llength $cone] $distance [expr { [lindex $target 0] / double($dbu) }] [expr { [lindex $target 1] / double($dbu) }] \
+    $repeaters $group $far [llength $diodes]]
+  return [lsort -unique $changed]
+}
+set ::eco_take_nets [::eco_take_join]
+# The moved cells' nets keep their names and their routed extraction, which
+# is close where a net stays short (each moved cell's neighbours moved with
+# it or got a buffer beside their driver); the new nets are estimated from
+# placement as repair estimates its own.
+if { [llength $::eco_take_nets] > 0 } {
+  puts "ECO: slack with the best-key enable moved"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}
 
 # Buffer the SRAM inputs whose routed wires break the slew limit
 # The SRAMs' input pins carry their slew limit (0.5952 ns at the slow
@@ -1153,7 +1444,7 @@ report_checks -path_delay max -group_path_count 5 -slack_max -1.0 -digits 3
 report_check_types -max_slew -max_capacitance -violators
 ::eco_report_failing "after repair, changed nets estimated from placement"
 
-# Legalize only new and resized cells
+# Legalize only new, resized and moved cells
 # Every other placed cell is locked during legalization, so that the
 # detailed placer does not shift neighbours whose wires would then have
 # to be routed again.
@@ -1163,7 +1454,7 @@ foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] } {
     continue
   }
-  if { [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
+  if { [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -1320,6 +1611,7 @@ proc ::eco_kept_spef { source target touched } {
   close $out
   return $dropped
 }
+
 set kept_slow [file join $::env(RESULTS_DIR) eco_kept_slow.spef]
 set kept_fast [file join $::env(RESULTS_DIR) eco_kept_fast.spef]
 set dropped [::eco_kept_spef $::eco_spef_slow $kept_slow [dict keys $touched]]
