@@ -89,33 +89,49 @@ estimate_parasitics -placement
 # In shift every port is timed against the mean arrival of the tck
 # registers. Outputs launched low in the APB tree missed their hold
 # (apb_ready by 0.7 ps, runs/signoff_3.rst, and 22 bits of apb_rdata by up
-# to 0.030 ns, runs/signoff_10.rst). The resets reach synchronizer stages
+# to 0.030 ns, runs/signoff_10.rst), and with the shortest delay cell
+# apb_rdata still missed it by up to 0.036 ns at the fast corner on the
+# third round's layout of runs/signoff_14.rst. The resets reach synchronizer stages
 # clocked late in their trees: link_rst_n missed its removal by 0.110 ns
 # (runs/signoff_10.rst), and apb_rst_n and fab_rst_n by 0.035 and 0.026 ns
 # at the fast corner on the routed design of runs/signoff_14.rst
 # (u_all_fab_reset and u_fab_reset). The flow's constraints time these
 # ports in func3g only, where the APB budget leaves each output several
-# nanoseconds of setup and each reset is bounded by one fabric period
-# (4.4 ns of recovery slack or more at the slow corner there). A delay
-# cell goes between each port and its net's cells, the shortest at each
-# APB output and the longest at each reset, and the ECO stops if an output
-# would keep less than 0.5 ns of setup. A second round finds the first
-# round's cells.
+# nanoseconds of setup (8.3 ns or more at the slow corner there) and each
+# reset is bounded by one fabric period (4.4 ns of recovery slack or more).
+# The longest delay cell goes between each port and its net's cells, and
+# the ECO stops if an output would keep less than 0.5 ns of setup. A later
+# round finds the earlier round's cells and gives any of another length
+# this one's.
 proc ::eco_is_port_buffer { inst } {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 proc ::eco_port_delay { bterm cell } {
   set block [ord::get_db_block]
   set net [$bterm getNet]
-  foreach iterm [$net getITerms] {
-    if { [string match sg13g2_dlygate* [[[$iterm getInst] getMaster] getName]] } {
-      return 0
-    }
-  }
   set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
   set name [string trimright $name _]
-  insert_buffer -buffer_cell $cell -net [get_nets [string map {\\ ""} [$net getName]]] \
-    -buffer_name eco_${name}_delay -net_name eco_${name}_net
+  set found ""
+  set other 0
+  foreach iterm [$net getITerms] {
+    if { [string match sg13g2_dlygate* [[[$iterm getInst] getMaster] getName]] } {
+      if { [string match eco_${name}_delay* [[$iterm getInst] getName]] } {
+        set found [$iterm getInst]
+      } else {
+        set other 1
+      }
+    }
+  }
+  if { $found ne "" && [[$found getMaster] getName] eq $cell || $found eq "" && $other } {
+    return 0
+  }
+  if { $found ne "" } {
+    # An earlier round's cell of another length takes this one's
+    replace_cell [string map {\\ ""} [$found getName]] $cell
+  } else {
+    insert_buffer -buffer_cell $cell -net [get_nets [string map {\\ ""} [$net getName]]] \
+      -buffer_name eco_${name}_delay -net_name eco_${name}_net
+  }
   if { [$bterm getIoType] eq "OUTPUT" } {
     set delay_pin [get_pins -of_objects [get_cells eco_${name}_delay*] -filter "direction == output"]
     set setup [get_property $delay_pin slack_max]
@@ -129,7 +145,7 @@ set port_delays 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   if { [string match apb_* $port] && [$bterm getIoType] eq "OUTPUT" } {
-    incr port_delays [::eco_port_delay $bterm sg13g2_dlygate4sd1_1]
+    incr port_delays [::eco_port_delay $bterm sg13g2_dlygate4sd3_1]
   } elseif { $port in {link_rst_n apb_rst_n fab_rst_n} } {
     incr port_delays [::eco_port_delay $bterm sg13g2_dlygate4sd3_1]
   }
@@ -528,6 +544,69 @@ if { [llength $::eco_take_nets] > 0 } {
   report_worst_slack -min -digits 3
   report_tns -digits 3
 }
+
+# Split buffer nets over the fanout limit
+# Sign-off holds every net to a fanout of eight, antenna diodes aside, and
+# this ECO runs no design repair. The best-key enable's tile buffers drove
+# 14 and 11 clock gate enables on the third round's layout of
+# runs/signoff_14.rst. A plain buffer outside the clock tree that drives
+# more than eight pins keeps none of them: its loads go, in order of their
+# place from west to east, into groups of at most seven, each behind a new
+# sg13g2_buf_8 at the group's centre.
+proc ::eco_split_fanout { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "SIGNAL" || [$net isSpecial] } {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+        continue
+      }
+      if { [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp" } {
+        continue
+      }
+      if { [[$iterm getMTerm] getName] in {CLK A_CLK} } {
+        set clocked 1
+      }
+      lappend loads $iterm
+    }
+    if { $driver eq "" || [llength $loads] <= 8 || $clocked || [llength [$net getBTerms]] > 0
+         || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [string match clock_* [$driver getName]] } {
+      continue
+    }
+    set placed [lsort -integer -index 1 [lmap load $loads { list $load [lindex [::eco_xy [$load getInst]] 0] }]]
+    set groups [expr { ([llength $placed] + 6) / 7 }]
+    set size [expr { ([llength $placed] + $groups - 1) / $groups }]
+    puts "ECO: [$driver getName] drives [llength $loads] pins, split into $groups groups"
+    for { set g 0 } { $g < $groups } { incr g } {
+      set members [lrange $placed [expr { $g * $size }] [expr { ($g + 1) * $size - 1 }]]
+      if { [llength $members] == 0 } {
+        continue
+      }
+      set sx 0
+      set sy 0
+      foreach m $members {
+        lassign [::eco_xy [[lindex $m 0] getInst]] x y
+        set sx [expr { $sx + $x }]
+        set sy [expr { $sy + $y }]
+      }
+      set at [list [expr { $sx / double([llength $members]) / $dbu }] [expr { $sy / double([llength $members]) / $dbu }]]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [string map {\\ ""} [$net getName]]] \
+        -load_pins [get_pins [lmap m $members { ::eco_pin_name [lindex $m 0] }]] -location $at \
+        -buffer_name eco_fanout${split}_ -net_name eco_fanout${split}_net_
+      incr split
+    }
+  }
+  return $split
+}
+puts "ECO: [::eco_split_fanout] buffers for nets over the fanout limit"
 
 # Buffer the SRAM inputs whose routed wires break the slew limit
 # The SRAMs' input pins carry their slew limit (0.5952 ns at the slow

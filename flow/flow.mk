@@ -22,7 +22,7 @@ FLOW_VARS = DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
   $(if $(SDC_FILE),SDC_FILE=$(SDC_FILE))
 ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) $(FLOW_VARS)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-eco3 check-place \
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-eco-round check-place \
   check-floorplan check-placed-timing check-clocks check-overflow flow-image flow-clean
 
 # Content stamps
@@ -171,14 +171,14 @@ $(call eco_results,eco2)/6_final.gds: $(call eco_results,eco)/6_final.gds $(call
 	$(call eco_round,eco2,$(call eco_results,eco),ECO_SKEW_FIRST=1)
 flow-eco: $(call eco_results,eco2)/6_final.gds
 
-# A third round (variant eco3) from the second round's layout, outside
-# flow-eco and make signoff. The layout of runs/signoff_14.rst took it:
-# its first two rounds ran with an earlier flow/eco.tcl, and this round
-# with the one that brings the best-key enable to its clock gates, a step
-# that the first round of a new build runs.
-$(call eco_results,eco3)/6_final.gds: $(call eco_results,eco2)/6_final.gds $(call stamp,eco3,$(ECO_INPUTS))
-	$(call eco_round,eco3,$(call eco_results,eco2),ECO_SKEW_FIRST=1)
-flow-eco3: $(call eco_results,eco3)/6_final.gds
+# One more round, outside flow-eco and make signoff: variant ECO_TO from
+# the layout of variant ECO_FROM, with useful skew first, as the second
+# round. The layout of runs/signoff_14.rst took such rounds after its first
+# two, which ran with an earlier flow/eco.tcl; a new build's two rounds run
+# every step of the present one.
+flow-eco-round:
+	test -n "$(ECO_FROM)" -a -n "$(ECO_TO)" -a -f $(call eco_results,$(ECO_FROM))/6_final.gds
+	$(call eco_round,$(ECO_TO),$(call eco_results,$(ECO_FROM)),ECO_SKEW_FIRST=1)
 
 flow-cts: $(FLOW_RESULTS)/4_cts.odb
 flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
