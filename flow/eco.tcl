@@ -151,6 +151,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "ECO: $port_delays delay cells at ports timed against the mean tck arrival"
+# A replaced cell leaves the estimator's state stale (EST-0104 at the next
+# insertion), so the start's estimate and extraction are taken again
+if { $port_delays > 0 } {
+  estimate_parasitics -placement
+  ::eco_read_spef
+}
 
 # A buffer at tck
 # The flow's port buffering leaves clock inputs out, and tck met the and2
