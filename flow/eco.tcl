@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
 #
-# Mends setup, hold, SRAM input slew and the shift-mode timing of the APB
-# outputs and link_rst_n on the routed design with its own extracted
+# Mends setup, hold, SRAM input slew, fanout, tck's port buffer and the
+# shift-mode timing of the APB outputs and resets on the routed design with its own extracted
 # parasitics, keeps every wire that it does not touch, and routes only the
 # changed nets again. flow/README.rst lists the steps in order. The result is written as
 # the fill stage of this variant, from which the stock report and GDS steps

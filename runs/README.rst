@@ -70,6 +70,10 @@ Run                            Stage reached      WNS (ns) TNS (ns) Hold (ns) Ov
 `signoff_13 <signoff_13.rst>`_ routed (o)         -1.090   -59.5    +0.048              0 (o)
 `signoff_14 <signoff_14.rst>`_ global route       -1.407   -87.6    (i)       0 edges   not run
 `signoff_14 <signoff_14.rst>`_ routed (p)         -1.071   -40.5    +0.091              0 (p)
+`signoff_14 <signoff_14.rst>`_ sign-off, routed   -1.071   -40.47   -0.035              0 (g)
+`signoff_14 <signoff_14.rst>`_ sign-off, round 1  -0.525   -17.57   +0.019              0 (g)
+`signoff_14 <signoff_14.rst>`_ sign-off, round 3  -0.194   -3.958   -0.036              0 (g)
+`signoff_14 <signoff_14.rst>`_ sign-off, round 4  -0.074   -0.142   +0.068              0 (g)
 ============================== ================== ======== ======== ========= ========= ======= ==========
 
 (a) Both the trial of commit fbfd86e and the frozen RTL, still in the
@@ -101,9 +105,11 @@ on the routed design, with the flow's extraction.
 extraction before its edits; the router's count after two antenna
 rounds, with no DRC deck run. The run stopped in that round's diode
 stage.
-(p) As (o), on the RTL of e945edc, after three antenna rounds. The run
-stopped in the first ECO round's diode stage; that round's forecast read
-setup +0.056 ns.
+(p) As (o), on the RTL of e945edc, after three antenna rounds. The rows
+after it are the same run, resumed from the first ECO round in a second
+session: sign-off's figures on the routed design and on the layouts of
+ECO rounds 1, 3 and 4 (round 2 was not judged). The hold column there is
+sign-off's worst hold, removal or output hold.
 
 Records of the other checks:
 
