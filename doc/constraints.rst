@@ -376,10 +376,12 @@ qualified           APB channel words                            taken under the
                                                                  acknowledge toggle
 =================== ============================================ =====================================
 
-The link switch's enable of source a (``u_link_switch`` ``on_a``) also reaches
-a register in each port unit, which paces the tx side. In func3g both are
-clocked by ``link_a``, and in func1g5 sign-off holds that enable at 0, so the
-path is timed as an ordinary path in one mode and is constant in the other.
+The link switch's enable of source a (``u_link_switch`` ``on_a``) also paces
+the tx side of each port unit: it reaches, through the pace gate and the
+egress read, the egress buffer's read side and the tx registers. In func3g
+the enable and those registers are clocked by ``link_a``, and in func1g5
+sign-off holds that enable at 0, so the paths are timed as ordinary paths in
+one mode and are constant in the other.
 
 Scan is declared under ``[[inserted]]``. The functional comparison holds
 ``scan_en`` and ``test_mode`` at 0, and the scan ports are compared only as

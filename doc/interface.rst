@@ -315,9 +315,7 @@ In 3.0 Gbps mode, a connection at 1.5 Gbps on a phy whose link rate is 3.0
 Gbps presents a tx dword on every other link cycle, with ``tx_valid`` low in
 between. The link layer inserts ALIGN there. The forwarded OPEN is paced like
 the dwords after it. The link layer presents rx dwords of such a connection at
-most every other cycle. After a change to 3.0 Gbps mode the pacing holds from
-the second edge of ``link_clk_out`` on, so a dword in the first link cycle
-after the restart is followed by a cycle with ``tx_valid`` low.
+most every other cycle.
 
 Broadcasts
 ~~~~~~~~~~

@@ -431,7 +431,6 @@ module ax_port
   logic        egress_read;
   logic        pace_q;
   logic        pace_seen;
-  logic        link_fast_q;
   logic        paced;
   logic [32:0] tx_dword_q;
   logic        tx_valid_q;
@@ -496,23 +495,15 @@ module ax_port
     .q     (pace_seen)
   );
 
-  // Register the link clock's source
-  // link_fast is the link switch's enable of its 3.0 Gbps source. It
-  // changes only while the link clock is stopped, so this register holds
-  // the new source from the first edge after a restart, while a level from
-  // the fabric would need two more edges to pass its synchronizer.
-  always_ff @(posedge clk_link or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      link_fast_q <= 1'b0;
-    end else begin
-      link_fast_q <= link_fast;
-    end
-  end
-
   // Pace a 1.5 Gbps connection only on a 3.0 Gbps link at the 3.0 Gbps
   // link clock. The fabric's level says only that the phy carries a
   // 1.5 Gbps connection, which a change of mode leaves as it is.
-  assign paced = pace_seen & link_rate_q & link_fast_q;
+  // link_fast is the link switch's enable of its 3.0 Gbps source, taken
+  // without a register: the enable rises one source cycle before the first
+  // edge that its clock gate passes and falls at the last such edge, so it
+  // holds the link clock's source at every edge, the first after a restart
+  // included.
+  assign paced = pace_seen & link_rate_q & link_fast;
 
   // Skip the cycle after each paced dword
   assign egress_read = ~egress_link_empty & ~(paced & tx_valid_q);
