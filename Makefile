@@ -33,10 +33,10 @@ fourstate:
 model-test:
 	python3 tests/test_model.py
 
-# Rebuild everything to GDS and both rounds of the timing ECO on the routed
-# design, then run the whole sign-off and the project's own scripts on the
-# second round's layout, the final one (FINAL=eco judges the first round,
-# FINAL=base the routed design before the ECO)
+# Rebuild everything to GDS and the four rounds of the timing ECO on the
+# routed design, then run the whole sign-off and the project's own scripts
+# on the fourth round's layout, the final one (FINAL=eco judges the first
+# round, FINAL=base the routed design before the ECO)
 signoff: flow-eco
 	JOBS=$(JOBS) CONFIG=$(CONFIG) bash scripts/run_signoff.sh
 
@@ -77,7 +77,7 @@ check-drc-extra:
 # Antenna check of the final GDS with the kit's deck made stricter (also a
 # part of make signoff), and the same check on a gate with no diode, on
 # which it must fail
-FINAL ?= eco2
+FINAL ?= eco4
 check-antenna:
 	bash scripts/check_antenna_strict.sh build/flow/results/ihp-sg13g2/ammer_xbar/$(FINAL)/6_final.gds \
 	  ammer_xbar build/signoff/antenna_$(FINAL)

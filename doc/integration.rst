@@ -32,7 +32,7 @@ into ``build/handoff``, checks them against each other with
 ===================== ===================================================================
 Variable              Effect
 ===================== ===================================================================
-``FINAL``             Flow variant to hand over, ``eco2`` by default
+``FINAL``             Flow variant to hand over, ``eco4`` by default
 ``HANDOFF_DIR``       Output folder, ``build/handoff`` by default. The folder is emptied
 ``CONSTRAINTS_DIR``   Folder of the two SDC files, ``constraints`` by default. Use it
                       when the checkout's constraints are newer than the layout

@@ -137,10 +137,10 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 # Timing ECO on the routed database, in variants of their own
 # The ECO mends setup, hold and slew with the routed design's own
 # extraction and routes only the nets that it changed (flow/eco.tcl). The
-# first round (variant eco) starts from the routed design, the second
-# (variant eco2) from the first round's layout with its new extraction and
-# useful skew ahead of any repair, and the second round's layout is the
-# final one that sign-off reads.
+# first round (variant eco) starts from the routed design, and each of the
+# three rounds after it (variants eco2 to eco4) from the layout before it
+# with its new extraction and useful skew ahead of any repair. The fourth
+# round's layout is the final one that sign-off reads.
 ECO_SETUP_MARGIN ?= 0.1
 # The detailed router's result depends on its thread count, so the ECO
 # runs at a fixed one
@@ -169,13 +169,15 @@ $(call eco_results,eco)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(call stamp,ec
 	$(call eco_round,eco,$(FLOW_RESULTS))
 $(call eco_results,eco2)/6_final.gds: $(call eco_results,eco)/6_final.gds $(call stamp,eco2,$(ECO_INPUTS))
 	$(call eco_round,eco2,$(call eco_results,eco),ECO_SKEW_FIRST=1)
-flow-eco: $(call eco_results,eco2)/6_final.gds
+$(call eco_results,eco3)/6_final.gds: $(call eco_results,eco2)/6_final.gds $(call stamp,eco3,$(ECO_INPUTS))
+	$(call eco_round,eco3,$(call eco_results,eco2),ECO_SKEW_FIRST=1)
+$(call eco_results,eco4)/6_final.gds: $(call eco_results,eco3)/6_final.gds $(call stamp,eco4,$(ECO_INPUTS))
+	$(call eco_round,eco4,$(call eco_results,eco3),ECO_SKEW_FIRST=1)
+flow-eco: $(call eco_results,eco4)/6_final.gds
 
 # One more round, outside flow-eco and make signoff: variant ECO_TO from
-# the layout of variant ECO_FROM, with useful skew first, as the second
-# round. The layout of runs/signoff_14.rst took such rounds after its first
-# two, which ran with an earlier flow/eco.tcl; a new build's two rounds run
-# every step of the present one.
+# the layout of variant ECO_FROM, with useful skew first, as the rounds
+# after the first
 flow-eco-round:
 	test -n "$(ECO_FROM)" -a -n "$(ECO_TO)" -a -f $(call eco_results,$(ECO_FROM))/6_final.gds
 	$(call eco_round,$(ECO_TO),$(call eco_results,$(ECO_FROM)),ECO_SKEW_FIRST=1)

@@ -5,12 +5,11 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 config=${CONFIG:-signoff/ammer_xbar.toml}
 jobs=${JOBS:-8}
-# The placed design is the base variant's. The final layout is the second
-# round of the timing ECO on the routed design (variant eco2,
-# runs/eco_7.rst); FINAL=eco judges the first round and FINAL=base the
-# routed design before the ECO.
+# The placed design is the base variant's. The final layout is the fourth
+# round of the timing ECO on the routed design (variant eco4); FINAL=eco
+# judges the first round and FINAL=base the routed design before the ECO.
 results=${FLOW_RESULTS:-build/flow/results/ihp-sg13g2/ammer_xbar/base}
-final=${FINAL:-eco2}
+final=${FINAL:-eco4}
 final_odb=build/flow/results/ihp-sg13g2/ammer_xbar/$final/6_final.odb
 out=build/signoff/full_$final
 mkdir -p build/signoff

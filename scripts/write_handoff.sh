@@ -3,7 +3,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-final=${FINAL:-eco2}
+final=${FINAL:-eco4}
 jobs=${JOBS:-4}
 results=build/flow/results/ihp-sg13g2/ammer_xbar/$final
 signoff_out=build/signoff/full_$final

@@ -6,14 +6,15 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ammer_xbar/base/1_2_yosys.v"
-# The final layout is the second round of the timing ECO on the routed
-# design (variant eco2, flow/eco.tcl, runs/eco_7.rst); -D final=eco reads
-# the first round and -D final=base the routed design before the ECO
+# The final layout is the fourth round of the timing ECO on the routed
+# design (variant eco4, flow/eco.tcl); -D final=eco reads the first round,
+# eco2 and eco3 the rounds between, and -D final=base the routed design
+# before the ECO
 odb = "build/flow/results/ihp-sg13g2/ammer_xbar/$final/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/ammer_xbar/$final/6_final.gds"
 
 [vars]
-final = "eco2"
+final = "eco4"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

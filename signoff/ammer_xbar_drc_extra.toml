@@ -13,7 +13,7 @@ odb = "build/flow/results/ihp-sg13g2/ammer_xbar/$final/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/ammer_xbar/$final/6_final.gds"
 
 [vars]
-final = "eco2"
+final = "eco4"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
