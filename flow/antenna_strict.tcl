@@ -97,6 +97,31 @@ proc ::antenna_strict_inside { key level } {
 # ratio on each metal where the checker applied the plain limit (no
 # diffusion joined yet). The report of the whole die is about 300 MB, so it
 # is removed once read.
+# A net that an SRAM output drives takes the plain limit too. The checker
+# raises the limit by the macro pin's diffusion from its LEF, but the kit's
+# deck, made stricter, found a gate on such a net over the plain limit
+# (Metal2, 221.6 against 200, runs/signoff_14.rst).
+set ::antenna_strict_driven [dict create]
+proc ::antenna_strict_macro_driven { net_name } {
+  if { ![dict exists $::antenna_strict_driven $net_name] } {
+    set net [[ord::get_db_block] findNet $net_name]
+    if { $net eq "NULL" } {
+      set net [[ord::get_db_block] findNet [string map {\\ ""} $net_name]]
+    }
+    if { $net eq "NULL" } {
+      error "antenna_strict: no net $net_name in the design"
+    }
+    set macro 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock] } {
+        set macro 1
+      }
+    }
+    dict set ::antenna_strict_driven $net_name $macro
+  }
+  return [dict get $::antenna_strict_driven $net_name]
+}
+
 proc ::antenna_strict_pins { } {
   set tech [ord::get_db_tech]
   set block [ord::get_db_block]
@@ -130,7 +155,7 @@ proc ::antenna_strict_pins { } {
         continue
       }
       set limit [[$layer getDefaultAntennaRule] getCAR]
-      if { $limit <= 0 || abs($required - $limit) > 0.01 } {
+      if { $limit <= 0 || (abs($required - $limit) > 0.01 && ![::antenna_strict_macro_driven $net]) } {
         continue
       }
       set total [expr { $ratio + [::antenna_strict_inside $key [$layer getRoutingLevel]] }]
