@@ -130,6 +130,8 @@ Record                                       Subject
                                              directed case
 `function_11 <function_11.rst>`_             Pacing from the first link cycles after a change to 3.0 Gbps
                                              mode, and its directed case
+`function_12 <function_12.rst>`_             Pacing at the first edge after a restart at 75 MHz, and its
+                                             directed case
 `clock_merge_1 <clock_merge_1.rst>`_         The test clock merged into the clock switches
 `rate_switch_1 <rate_switch_1.rst>`_         The rate switch simulation as a delivered result
 `eco_8 <eco_8.rst>`_                         Useful skew held to the tree limits, one trial round

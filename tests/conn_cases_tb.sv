@@ -627,6 +627,70 @@ module conn_cases_tb;
     -> sampled;
   end
 
+  // Sample tx at every edge of link_clk_out
+  // The samples are taken in the edge's own time step, ahead of the block's
+  // output registers, so each one is the dword registered at the edge before.
+  // A period under 20 ns is a 75 MHz edge, and a gap over 40 ns is a restart.
+  bit edge_watch [PHYS];
+  bit edge_valid_before [PHYS];
+  logic [32:0] edge_dword_before [PHYS];
+  int edge_faults [PHYS];
+  int edge_taken [PHYS];
+  int restart_taken [PHYS];
+  logic [32:0] edge_dwords [PHYS][1024];
+  string edge_history [PHYS];
+  string edge_first = "";
+  int edge_count = 0;
+  int restart_edge = 0;
+  realtime edge_last = 0.0;
+
+  always @(posedge link_clk_out) begin
+    realtime period;
+    bit fast_edge, restart;
+    period = $realtime - edge_last;
+    edge_last = $realtime;
+    fast_edge = period < 20.0;
+    restart = period > 40.0;
+    edge_count++;
+    if (restart) restart_edge = edge_count;
+    for (int p = 0; p < PHYS; p++) begin
+      string message;
+      if (!edge_watch[p]) continue;
+      if (restart) restart_taken[p] = edge_taken[p];
+
+      // Two dwords at consecutive 75 MHz edges
+      if (fast_edge && tx_valid[p] && edge_valid_before[p]) begin
+        message = $sformatf("phy %0d: tx_valid sampled high at edges %0d and %0d after the restart, dwords %h and %h",
+                            p, edge_count - restart_edge, edge_count - restart_edge + 1, edge_dword_before[p],
+                            tx_dword[p]);
+        if (edge_first == "") edge_first = message;
+        if (edge_faults[p] < 4) fail(message);
+        edge_faults[p]++;
+      end
+      edge_valid_before[p] = tx_valid[p];
+      edge_dword_before[p] = tx_dword[p];
+
+      // Keep the data dwords and the last few samples
+      if (tx_valid[p] && !tx_open[p]) begin
+        if (edge_taken[p] < 1024) edge_dwords[p][edge_taken[p]] = tx_dword[p];
+        edge_taken[p]++;
+      end
+      edge_history[p] = {edge_history[p], restart ? " " : "", tx_valid[p] ? "1" : "0"};
+      if (edge_history[p].len() > 32) edge_history[p] = edge_history[p].substr(edge_history[p].len() - 32,
+                                                                               edge_history[p].len() - 1);
+    end
+  end
+
+  function automatic void watch_edges(int phy);
+    edge_watch[phy] = 1'b1;
+    edge_valid_before[phy] = 1'b0;
+    edge_dword_before[phy] = '0;
+    edge_faults[phy] = 0;
+    edge_taken[phy] = 0;
+    restart_taken[phy] = 0;
+    edge_history[phy] = "";
+  endfunction
+
   // APB access, slverr returned to the caller
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] rdata,
                             output bit slverr);
@@ -726,6 +790,7 @@ module conn_cases_tb;
       gap_due[p] = 1'b0;
       paced_by_clock[p] = 1'b0;
       spacing_check[p] = 1'b0;
+      edge_watch[p] = 1'b0;
       tx_valid_before[p] = 1'b0;
       spacing_faults[p] = 0;
       data_presented[p] = 0;
@@ -1534,6 +1599,101 @@ module conn_cases_tb;
     end_case(reason);
   endtask
 
+  // Compare the dwords that one phy took with the stream of the other
+  function automatic string edge_sequence_fault(int receiver, int sender, int serial, int before_restart);
+    string after = "";
+    for (int i = 0; i < edge_taken[receiver] && i < PACED_STREAM && i < 1024; i++) begin
+      if (edge_dwords[receiver][i] != data_word(sender, serial, i)) begin
+        if (i >= before_restart) after = $sformatf(", %0d after the last restart", i - before_restart);
+        return $sformatf("phy %0d took dword %h as dword %0d of phy %0d's stream, expected %h%s", receiver,
+                         edge_dwords[receiver][i], i, sender, data_word(sender, serial, i), after);
+      end
+    end
+    if (edge_taken[receiver] != PACED_STREAM)
+      return $sformatf("phy %0d took %0d dwords of the %0d that phy %0d sent", receiver, edge_taken[receiver],
+                       PACED_STREAM, sender);
+    return "";
+  endfunction
+
+  // Change the rate under the stream and show the edges around the restart
+  task automatic restart_under_stream(bit slow);
+    string clock = slow ? "37.5 MHz" : "75 MHz";
+    fork
+      set_rate(slow);
+      begin
+        wait_link_restart();
+        repeat (15) @(posedge link_clk_out);
+        note($sformatf("stream crossed the restart at %s after phy 1 took %0d and phy 4 took %0d dwords", clock,
+                       restart_taken[1], restart_taken[4]));
+        note($sformatf("phy 1 tx_valid at 16 edges before and 15 after the restart: %s", edge_history[1]));
+        note($sformatf("phy 4 tx_valid at 16 edges before and 15 after the restart: %s", edge_history[4]));
+      end
+    join
+    if (restart_taken[1] > PACED_STREAM - 50 || restart_taken[4] > PACED_STREAM - 50)
+      fail($sformatf("the streams were nearly over when the link clock restarted at %s", clock));
+  endtask
+
+  // Link layer view of a 1.5 Gbps connection on 3.0 Gbps phys across restarts
+  // Variant 0 starts in 3.0 Gbps mode and changes to 1.5 Gbps and back while
+  // drive 4 and drive 1 stream. Variant 1 starts in 1.5 Gbps mode and changes
+  // to 3.0 Gbps. Both phys keep link_rate 1. The tx ports of phys 1 and 4
+  // are sampled at every edge of link_clk_out, so the first and the second
+  // edge after a restart at 75 MHz are checked as a pair like any other.
+  task automatic case_rate_change_restart(int variant);
+    int serial;
+    string to_source, to_dest, spacing;
+    string reason = "";
+    start_case(variant == 0 ? "rate_change_restart" : "rate_change_restart_slow", 4);
+    edge_first = "";
+    if (variant == 1) set_rate(1'b1);
+    half_rate[1] = 1'b1;
+    half_rate[4] = 1'b1;
+    paced_by_clock[1] = 1'b1;
+    paced_by_clock[4] = 1'b1;
+    watch_edges(1);
+    watch_edges(4);
+
+    // Open drive 1 at 1.5 Gbps and stream both ways
+    source_dwords[4] = PACED_STREAM;
+    add_plan(1, make_plan(ANSWER_ACCEPT, 2, PACED_STREAM));
+    serial = push_open(4, drive_address(1), 4'h8);
+    while (own_state[4] != OWN_OPEN && requests[serial].end_cycle < 0) @(sampled);
+    wait_link(40);
+
+    // Restart at 37.5 MHz first in variant 0, then at 75 MHz
+    if (!sanity) begin
+      if (variant == 0) begin
+        restart_under_stream(1'b1);
+        wait_link(100);
+      end
+      restart_under_stream(1'b0);
+    end
+
+    // Check spacing and order once the pathway has ended
+    wait_idle(100.0);
+    edge_watch[1] = 1'b0;
+    edge_watch[4] = 1'b0;
+    note($sformatf("stream of %0d dwords each way: phy 4 took %0d, phy 1 took %0d, request ended with %s",
+                   PACED_STREAM, edge_taken[4], edge_taken[1], response_name(requests[serial].end_code)));
+    note($sformatf("tx dword pairs at consecutive 75 MHz edges: %0d on phy 1, %0d on phy 4", edge_faults[1],
+                   edge_faults[4]));
+    if (requests[serial].accept_cycle < 0 || requests[serial].end_code != CLOSED) begin
+      reason = $sformatf("drive 4's request ended with %s", response_name(requests[serial].end_code));
+      fail(reason);
+    end else begin
+      to_source = edge_sequence_fault(4, 1, serial, restart_taken[4]);
+      to_dest = edge_sequence_fault(1, 4, serial, restart_taken[1]);
+      reason = to_source == "" ? to_dest : to_dest == "" ? to_source : {to_source, ", and ", to_dest};
+      if (reason != "") fail(reason);
+    end
+    if (edge_faults[1] + edge_faults[4] != 0) begin
+      spacing = $sformatf("%0d consecutive tx dword pairs on phy 1 and %0d on phy 4, first %s", edge_faults[1],
+                          edge_faults[4], edge_first);
+      reason = reason == "" ? spacing : {spacing, ", and ", reason};
+    end
+    end_case(reason);
+  endtask
+
   // Run the cases named by +case=, or all of them
   initial begin
     string only;
@@ -1589,6 +1749,15 @@ module conn_cases_tb;
     end
     if (only == "rate_change_back_slow") begin
       case_rate_change_back(1);
+      ran++;
+    end
+    if (only == "all" || only == "rate_change_restart") begin
+      case_rate_change_restart(0);
+      case_rate_change_restart(1);
+      ran++;
+    end
+    if (only == "rate_change_restart_slow") begin
+      case_rate_change_restart(1);
       ran++;
     end
     if (only == "link_state_cross") begin

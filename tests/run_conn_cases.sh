@@ -71,7 +71,7 @@ build skew_sync tests/ax_sync_skew.sv -DCONN_SYNC_SKEW
 
 # Run the cases named on the command line, or all of them
 all=(dest_before_accept wait_port_down collision_awt mixed_rate_grant collision_late_break reset_sram_pins
-     rate_change_pacing rate_change_back link_state_cross)
+     rate_change_pacing rate_change_back rate_change_restart link_state_cross)
 cases=("$@")
 (( ${#cases[@]} )) || cases=("${all[@]}")
 status=0
@@ -84,7 +84,7 @@ for name in "${cases[@]}"; do
   timeout "${CASE_TIMEOUT:-300}" "$binary" +case="$name" ${PLUSARGS:-} > "$out/$name.log" 2>&1
   code=$?
   set -e
-  grep -E ' us  ' "$out/$name.log" | grep -E 'ERROR|received|runs|trials|entries|resets|stream' | head -30 || true
+  grep -E ' us  ' "$out/$name.log" | grep -E 'ERROR|received|runs|trials|entries|resets|stream|edges' | head -30 || true
   if (( code == 124 )); then
     echo "FAIL conn case $name, timed out"
     status=1
