@@ -1,11 +1,13 @@
 Timing constraints
 ==================
 
-The block is timed from two SDC files. ``constraints/ammer_xbar.sdc`` holds
+The block is timed from three SDC files. ``constraints/ammer_xbar.sdc`` holds
 the clocks, the case analysis of each mode, the port budgets, the derates and
 every exception. ``constraints/scan.sdc`` holds the scan ports, which the flow
-connects only after global placement. You always read the two files in that
-order, in one session. The environment variable ``SIGNOFF_MODE`` selects the
+connects only after global placement. ``constraints/switch_enables.sdc``
+holds the idle switch side's enable registers at 0 in the functional modes
+(see `Case analysis`_); sign-off and the hand-off views read it, the flow
+does not. You always read the files in that order, in one session. The environment variable ``SIGNOFF_MODE`` selects the
 mode (``func3g``, ``func1g5`` or ``shift``). Sign-off sets it for each
 ``[[mode]]`` of ``signoff/ammer_xbar.toml``. The flow sets none and gets a
 mode of its own, described under `Constraints in the flow`_.
@@ -218,13 +220,16 @@ follow here.
        without it a stopped source would still appear at the merge gate,
        and an inferred clock gating check would have nothing launching it.
    * - Enable register of the unselected source at 0 (the register that
-       drives that source's ``u_stop`` cell, found through any buffers that
-       placement put between them)
+       drives that source's ``u_stop`` cell, found through any buffers and
+       hold delay cells that the flow put between them)
      - func3g, func1g5
      - It stays 0 between rate changes. The selected side samples it, and
        without the constant its first synchronizer stage would have no
        arrival. Through ``u_stop`` the constant also holds that gate's
-       ``GATE`` pin at 0.
+       ``GATE`` pin at 0. ``ammer_xbar.sdc`` walks back through buffers
+       only, so the constant stands on the first delay cell where hold
+       repair put one there. ``switch_enables.sdc`` walks on to the
+       register and stops with an error if it finds none.
    * - ``test_mode`` at 0
      - func3g, func1g5
      - The chip runs with it low outside test. It holds ``u_test_clock`` at
@@ -355,7 +360,7 @@ budgets of the scan ports.
 Sign-off configuration
 ----------------------
 
-``signoff/ammer_xbar.toml`` lists the three modes with both SDC files, the
+``signoff/ammer_xbar.toml`` lists the three modes with the three SDC files, the
 crossing schemes, the scan insertion and the supply feed points. The limits
 come from ``signoff/ammer_xbar.limits.toml``, which is locked and must not be
 edited.

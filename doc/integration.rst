@@ -34,7 +34,7 @@ Variable              Effect
 ===================== ===================================================================
 ``FINAL``             Flow variant to hand over, ``eco4`` by default
 ``HANDOFF_DIR``       Output folder, ``build/handoff`` by default. The folder is emptied
-``CONSTRAINTS_DIR``   Folder of the two SDC files, ``constraints`` by default. Use it
+``CONSTRAINTS_DIR``   Folder of the three SDC files, ``constraints`` by default. Use it
                       when the checkout's constraints are newer than the layout
 ``PIN_TABLE``         Pin table for these notes, ``doc/pin_order.rst`` by default
 ``JOBS``              OpenROAD sessions at a time, each on two threads

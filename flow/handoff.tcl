@@ -22,6 +22,7 @@ proc read_constraints {mode} {
   set ::clock_tree_built 1
   source $constraints/ammer_xbar.sdc
   source $constraints/scan.sdc
+  source $constraints/switch_enables.sdc
 }
 
 # Turn a model's supply ports into supply pins

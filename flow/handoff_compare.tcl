@@ -38,6 +38,7 @@ if {[info exists ::env(MODEL)] && $::env(MODEL) ne ""} {
   set ::clock_tree_built 1
   source $constraints/ammer_xbar.sdc
   source $constraints/scan.sdc
+  source $constraints/switch_enables.sdc
   rename set_driving_cell {}
   rename ::handoff_set_driving_cell set_driving_cell
   set forwarded [get_clocks -quiet link_clk_out]

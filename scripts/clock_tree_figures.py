@@ -32,6 +32,7 @@ read_db {odb}
 set ::clock_tree_built 1
 source {root}/constraints/ammer_xbar.sdc
 source {root}/constraints/scan.sdc
+source {root}/constraints/switch_enables.sdc
 {parasitics}
 set_propagated_clock [all_clocks]
 

@@ -34,9 +34,9 @@ for file in "$results/6_final.odb" "$results/6_final.gds" "$signoff_out/layout/f
     exit 1
   fi
 done
-for file in "$constraints/ammer_xbar.sdc" "$constraints/scan.sdc"; do
+for file in "$constraints/ammer_xbar.sdc" "$constraints/scan.sdc" "$constraints/switch_enables.sdc"; do
   if [[ ! -f "$file" ]]; then
-    echo "write_handoff: $file is missing; CONSTRAINTS_DIR must hold both SDC files"
+    echo "write_handoff: $file is missing; CONSTRAINTS_DIR must hold the three SDC files"
     exit 1
   fi
 done

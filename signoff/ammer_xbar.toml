@@ -22,15 +22,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # Modes, the main one first
 [[mode]]
 name = "func3g"
-sdc = ["constraints/ammer_xbar.sdc", "constraints/scan.sdc"]
+sdc = ["constraints/ammer_xbar.sdc", "constraints/scan.sdc", "constraints/switch_enables.sdc"]
 
 [[mode]]
 name = "func1g5"
-sdc = ["constraints/ammer_xbar.sdc", "constraints/scan.sdc"]
+sdc = ["constraints/ammer_xbar.sdc", "constraints/scan.sdc", "constraints/switch_enables.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ammer_xbar.sdc", "constraints/scan.sdc"]
+sdc = ["constraints/ammer_xbar.sdc", "constraints/scan.sdc", "constraints/switch_enables.sdc"]
 
 # Resets
 [[crossing]]
