@@ -435,11 +435,27 @@ proc ::eco_take_join { } {
     }
   }
   # Strip the old tree and its diodes
+  # repair_antennas names a new diode ANTENNA_ and a number from the count of
+  # diodes, so with one of ANTENNA_1 to ANTENNA_927 removed it met a name in
+  # use and stopped with signal 11 (setDiodeLoc). The diode of the highest
+  # number therefore takes the name of each one removed.
   foreach diode $diodes {
+    set name [$diode getName]
     foreach iterm [$diode getITerms] {
       $iterm disconnect
     }
     odb::dbInst_destroy $diode
+    if { [regexp {^ANTENNA_([0-9]+)$} $name -> number] } {
+      set last 0
+      foreach inst [[ord::get_db_block] getInsts] {
+        if { [regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> index] && $index > $last } {
+          set last $index
+        }
+      }
+      if { $last > $number } {
+        [[ord::get_db_block] findInst ANTENNA_$last] rename $name
+      }
+    }
   }
   ::eco_remove_buffers [lmap b $tree { $b getName }]
   # Move the cone to the median of the gates
