@@ -10,10 +10,12 @@ four host phys on the east edge, and the APB, clocks, resets and test pins
 on the west edge. You place it as one macro, feed it from the chip's
 TopMetal2 grid and clock the link layers from its forwarded link clock.
 
-These notes describe the final layout, the second timing ECO round on the
-fifth route (flow variant ``eco2``, ``runs/route_5.rst``). Sign-off of
-that layout gives SIGNOFF PASS (``runs/signoff_8.rst``), but the block is
-not signed off. What is still open is listed at the end. Each figure below
+These notes describe the layout of the second timing ECO round on the
+fifth route (``runs/route_5.rst``), the last that gave SIGNOFF PASS
+(``runs/signoff_8.rst``). It holds an earlier RTL, and the block is not
+signed off. ``make signoff`` now builds four ECO rounds and hands over the
+fourth (variant ``eco4``), whose layout of the present RTL has not yet
+been built to its end (``runs/signoff_15.rst``). What is still open is listed at the end. Each figure below
 names the run that produced it, and a figure without a run is a rule of
 the design.
 

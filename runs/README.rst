@@ -74,6 +74,9 @@ Run                            Stage reached      WNS (ns) TNS (ns) Hold (ns) Ov
 `signoff_14 <signoff_14.rst>`_ sign-off, round 1  -0.525   -17.57   +0.019              0 (g)
 `signoff_14 <signoff_14.rst>`_ sign-off, round 3  -0.194   -3.958   -0.036              0 (g)
 `signoff_14 <signoff_14.rst>`_ sign-off, round 4  -0.074   -0.142   +0.068              0 (g)
+`signoff_15 <signoff_15.rst>`_ global route       -0.630   -5.38    (i)       0 edges   not run
+`signoff_15 <signoff_15.rst>`_ sign-off, routed   -0.212   -1.764   +0.034              0 (g)
+`signoff_15 <signoff_15.rst>`_ sign-off, round 1  -0.016   -0.031   +0.014              0 (g)
 ============================== ================== ======== ======== ========= ========= ======= ==========
 
 (a) Both the trial of commit fbfd86e and the frozen RTL, still in the
@@ -109,7 +112,8 @@ stage.
 after it are the same run, resumed from the first ECO round in a second
 session: sign-off's figures on the routed design and on the layouts of
 ECO rounds 1, 3 and 4 (round 2 was not judged). The hold column there is
-sign-off's worst hold, removal or output hold.
+sign-off's worst hold, removal or output hold. The rows of ``signoff_15`` (RTL of 448148a) read the
+same way.
 
 Records of the other checks:
 

@@ -71,4 +71,5 @@ Lines 99.28%, branches 98.83%, mutants 90% (all, 27 of 30) and 90%
 (control, 18 of 20). The survivors are 8, 21, 26, 95 and 106, as in
 ``runs/function_11.rst``. ``make fourstate``, ``make model-test`` (25
 tests), ``make murphi-cases`` and ``make rate-switch`` (seeds 1 to 4, 16
-switches each, no dword lost or repeated) pass.
+switches each, no dword lost or repeated) pass. ``make arb-stream`` fails
+as before at starts 0, 1 and 2 (96, 51 and 2 dwords lost).
