@@ -77,6 +77,7 @@ Run                            Stage reached      WNS (ns) TNS (ns) Hold (ns) Ov
 `signoff_15 <signoff_15.rst>`_ global route       -0.630   -5.38    (i)       0 edges   not run
 `signoff_15 <signoff_15.rst>`_ sign-off, routed   -0.212   -1.764   +0.034              0 (g)
 `signoff_15 <signoff_15.rst>`_ sign-off, round 1  -0.016   -0.031   +0.014              0 (g)
+`signoff_15 <signoff_15.rst>`_ slack, round 2 (q) +0.086   0        +0.015              not run
 ============================== ================== ======== ======== ========= ========= ======= ==========
 
 (a) Both the trial of commit fbfd86e and the frozen RTL, still in the
@@ -113,7 +114,7 @@ after it are the same run, resumed from the first ECO round in a second
 session: sign-off's figures on the routed design and on the layouts of
 ECO rounds 1, 3 and 4 (round 2 was not judged). The hold column there is
 sign-off's worst hold, removal or output hold. The rows of ``signoff_15`` (RTL of 448148a) read the
-same way.
+same way. (q) Sign-off's slack and electrical checks alone.
 
 Records of the other checks:
 

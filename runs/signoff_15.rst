@@ -33,7 +33,8 @@ ECO round 1 (ff7d1ea)    0:55      setup -0.212 ns on the routed design with
                                    its extraction; 0 failing endpoints in
                                    the forecast; sign-off read -0.016 ns
                                    (2 endpoints)
-ECO round 2              about 55  running at landing (see the end)
+ECO round 2              about 56  sign-off's slack and electrical checks
+                                   pass (+0.086 ns)
 ======================== ========= ===========================================
 
 The machine ran this flow faster than it ran ``signoff_14`` (detailed
@@ -170,9 +171,21 @@ Round 2
 ``make signoff`` went on to the second round (variant ``eco2``) from round
 1's layout. Its own reading of that layout before its edits, with the
 extraction scaled as sign-off scales it, was -0.057 ns (TNS -0.159 ns), and
-its repair and forecast left no failing endpoint. The round was still
-running when this record was written, and no later result is recorded
-here.
+its repair and forecast left no failing endpoint. Its diode stage needed
+four rounds of repair, the most that the stage allows, and the strict
+stage found nothing. The round took about 56 minutes.
+
+``signoff run signoff/ammer_xbar.toml -D final=eco2 --only
+slack,electrical``::
+
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        63 of 63 items passed
+
+The worst setup is +0.086 ns (``u_manager.state[32]`` to
+``u_manager.rotate_start[3]``, func3g, slow corner) and the worst hold,
+removal or output hold +0.015 ns. No other check ran on this layout.
+``make signoff`` had started the third round when this record was
+written.
 
 What was not run
 ----------------
